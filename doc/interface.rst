@@ -1,0 +1,544 @@
+Galibier-WIS interface
+======================
+
+Galibier-WIS maps the PCS's 66b block stream into an STS-192c SPE and sends it as one 72-bit line word per tx_clk
+cycle. In the other direction it finds the frame in the received line words, checks it, follows the SPE pointer and
+returns the payload stream to the PCS. An AHB-Lite slave gives you the configuration, the defect states and the error
+counters. This document states what is seen at the ports and registers, and it is the reference for the testbench.
+
+Bit and byte order
+------------------
+
+Every data port is a segment of a serial stream whose most significant bit is first in time.
+
+* ``line_tx_data`` and ``line_rx_data`` carry 9 bytes. Lane 0 is bits 71 to 64 and is the first byte on the line.
+  Within a byte, bit 7 is sent first.
+* ``pcs_tx_data`` carries 132 bits of the 66b stream per transfer, bit 131 first. Two 66b blocks make one transfer,
+  the first block in bits 131 to 66.
+* ``pcs_rx_data`` carries 128 bits of the received payload stream, bit 127 first.
+
+The payload stream is carried bit-exactly. Transmit packs consecutive transfers without gaps, so bit 131 of a transfer
+follows bit 0 of the one before. Receive does not search for 66b block boundaries. The PCS does that.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``pcs_clk``
+     - in
+     -
+     - 78.125 MHz PCS clock, north centre
+   * - ``pcs_rst_n``
+     - in
+     - async
+     - Reset of the pcs_clk domain, active low
+   * - ``pcs_tx_data[131:0]``
+     - in
+     - pcs_clk
+     - Two 66b blocks
+   * - ``pcs_tx_valid``
+     - in
+     - pcs_clk
+     - A transfer is offered
+   * - ``pcs_tx_ready``
+     - out
+     - pcs_clk
+     - A transfer is taken in a cycle where valid and ready are both high
+   * - ``pcs_rx_data[127:0]``
+     - out
+     - pcs_clk
+     - Received payload, 16 bytes
+   * - ``pcs_rx_valid``
+     - out
+     - pcs_clk
+     - ``pcs_rx_data`` holds a new word. There is no back-pressure, so the PCS must take every word.
+   * - ``tx_clk``
+     - in
+     -
+     - 138.24 MHz transmit line clock, south centre
+   * - ``tx_rst_n``
+     - in
+     - async
+     - Reset of the tx_clk domain, active low
+   * - ``line_tx_data[71:0]``
+     - out
+     - tx_clk
+     - Transmit line word, one each cycle
+   * - ``rx_clk``
+     - in
+     -
+     - 138.24 MHz (±20 ppm) receive line clock, south centre
+   * - ``rx_rst_n``
+     - in
+     - async
+     - Reset of the rx_clk domain, active low
+   * - ``line_rx_data[71:0]``
+     - in
+     - rx_clk
+     - Receive line word, one each cycle, at any bit alignment
+   * - ``hclk``
+     - in
+     -
+     - 62.5 MHz AHB clock, west
+   * - ``hresetn``
+     - in
+     - hclk
+     - AHB reset, active low, asserted asynchronously and released synchronously to hclk
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - hclk
+     - AHB-Lite slave outputs, each driven from a flop
+   * - ``scan_clk``
+     - in
+     -
+     - 25 MHz test clock, south centre
+   * - ``test_mode``
+     - in
+     - static
+     - Selects scan_clk in every domain and holds the four resets inactive
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - Shift enable, and test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - Sixteen scan chains. ``scan_out`` has no meaning in functional mode.
+
+Every output comes from a flop. No path runs from an AHB input to an AHB output. The port budgets are given in the
+integration notes, under Ports.
+
+Line frame
+----------
+
+A frame is 9 rows of 1,920 line words (17,280 cycles, 125 us). Rows are numbered 0 to 8 and words 0 to 1,919, and
+the byte in lane *l* of word *w* sits in column 9 *w* + *l*. Columns 0 to 575 (words 0 to 63) hold the transport
+overhead, and the transmitter places the SPE at columns 576 to 17,279 of rows 0 to 8 (pointer 522).
+
+.. list-table:: Transport overhead sent by the transmitter
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Row
+     - Columns
+     - Content
+   * - 0
+     - 0 to 191, 192 to 383
+     - A1 (F6h), A2 (28h)
+   * - 0
+     - 384, 385 to 575
+     - J0 trace byte, Z0 (CCh)
+   * - 1
+     - 0
+     - B1
+   * - 3
+     - 0, 1 to 191
+     - H1 (62h), concatenation indicators (93h)
+   * - 3
+     - 192, 193 to 383
+     - H2 (0Ah), concatenation indicators (FFh)
+   * - 3
+     - 384 to 575
+     - H3 (00h)
+   * - 4
+     - 0 to 191
+     - B2 bytes 0 to 191
+   * - 4
+     - 192, 384
+     - K1 (00h), K2 (00h, or 06h for RDI-L)
+   * - 8
+     - 194
+     - M1, the REI-L count
+   * - any
+     - other
+     - 00h
+
+The first column of the SPE carries the path overhead, one byte a row: J1, B3, C2, G1, F2, H4, Z3, Z4, N1 in rows 0 to
+8. The transmitter sends 00h in F2 to N1, the configured C2 (reset value 1Ah), and in G1 the REI-P count in bits 7 to
+4 and RDI-P in bit 3. SPE columns 1 to 63 are fixed stuff (00h), and the remaining 16,640 bytes of each SPE row are
+payload. Per row, the transmitter therefore sends payload in lanes 1 to 8 of word 71 and in all lanes of words 72 to
+1,919.
+
+Scrambling
+~~~~~~~~~~
+
+Every byte except those of row 0, columns 0 to 575 is scrambled by adding the frame-synchronous sequence of
+x^7 + x^6 + 1. The generator is set to all ones at the first bit of row 0, word 64, and runs only over scrambled bits.
+With state *s*, each bit adds *s*\[6\] and then shifts *s* left by one, taking *s*\[6\] xor *s*\[5\] into *s*\[0\].
+The first scrambled byte is therefore added with FEh.
+
+Parity
+~~~~~~
+
+B1, B2 and B3 are even BIP-8s over the previous frame or SPE, so that each bit of the result makes its bit position
+even over the covered bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Byte
+     - Covers
+     - Taken
+   * - B1
+     - Every byte of the previous frame
+     - After scrambling
+   * - B2 byte *i*
+     - Every byte of the previous frame in a column congruent to *i* modulo 192, except columns 0 to 575 of rows 0 to 2
+     - Before scrambling
+   * - B3
+     - Every byte of the previous SPE, path overhead included, justification stuff excluded
+     - Before scrambling
+
+The receiver counts one error for each bit that differs. A frame can therefore hold up to 8 B1 errors, 1,536 B2 errors
+and 8 B3 errors.
+
+Remote indications
+~~~~~~~~~~~~~~~~~~
+
+The receiver sends its B2 and B3 error counts to the transmitter once a frame. The transmitter caps each arriving count
+at its field's maximum (255 for M1, 8 for G1) and adds it to a pending sum, which saturates at twice that maximum. Each
+M1 or G1 insertion sends the pending sum capped at the field's maximum and subtracts what it sent. After a burst of
+badly errored frames the far end therefore sees at most two further frames of reports before the counts return to zero.
+
+The transmitter sends RDI-L (K2 = 06h) while the receiver has LOS, LOF or AIS-L, and RDI-P (G1 bit 3) while the
+receiver's pointer is in AIS-P or LOP-P. When no update arrives from the receiver for two transmit frames, for example
+because rx_clk has stopped or rx_rst_n is held, the transmitter sends RDI-L, RDI-P and zero counts until updates
+return.
+
+Transmit
+--------
+
+A transfer is taken when ``pcs_tx_valid`` and ``pcs_tx_ready`` are both high. ``pcs_tx_ready`` is low in one cycle of
+every 33, because the FIFO takes one 128-bit word per cycle, and whenever the write-side level of the TX FIFO has reached
+248 words. It is also low while either side of the TX FIFO is in reset or flushing.
+
+Payload starts at word 71 of a row, and only once the FIFO's read-side level is at least 16 words. From then on every
+payload byte is taken from the FIFO. If the FIFO cannot supply a whole word's payload, the frame builder counts one
+underflow, sends the payload fill byte (A5h) in every payload byte up to the end of that row, and starts again by the
+same rule. Before the first start the payload also carries A5h. Framing, overhead and scrambling never stop.
+
+Receive
+-------
+
+Framing
+~~~~~~~
+
+The framer looks for the last four A1 bytes followed by the first four A2 bytes at every bit offset of the received
+stream. It searches ``FRAMER_OFFSETS`` offsets in each frame time (72 by default, 36 at least). It goes in frame when it
+finds the pattern at the same offset and frame position in two consecutive frames, so framing takes two frames with 72
+offsets and up to three with 36. In frame, four consecutive frames with an errored pattern put it out of frame (OOF).
+LOF is set when OOF has lasted 24 frames and cleared when the framer has been in frame for 24 frames. LOS is set after
+320 consecutive all-zero words and cleared when the framer next goes in frame.
+
+Checks
+~~~~~~
+
+B1, B2 and B3 are checked in every frame while in frame. AIS-L and RDI-L are set when K2 bits 2 to 0 read 111 and 110
+for five consecutive frames, and cleared after five frames of another value. RDI-P follows G1 bit 3 in the same way.
+The M1 value and the G1 REI-P count (bits 7 to 4, values above 8 read as 0) are counted as the far end's REI-L and
+REI-P.
+
+Pointer
+~~~~~~~
+
+The pointer interpreter reads H1 and H2 of the first STS-1 and follows the states NORM, AIS and LOP of GR-253. A new
+pointer is taken after three consecutive identical values, or at once with NDF (1001 in bits 7 to 4 of H1). Increments
+and decrements are taken on a majority of three of the five I or D bits, when the pointer was steady for the three
+frames before. A negative justification carries SPE bytes in the 192 H3 bytes. A positive justification leaves the 192
+bytes after H3 empty. Three all-ones frames enter AIS. Eight consecutive invalid pointers or eight NDF enables enter LOP.
+
+Payload
+~~~~~~~
+
+While in frame and in NORM, every payload byte of the SPE is written to the RX FIFO in order, and each complete group
+of 16 bytes leaves on ``pcs_rx_data`` as one word. Payload bytes are those of SPE columns 64 to 16,703, so path
+overhead, fixed stuff and justification stuff are removed. When framing or the pointer is lost, writing stops at once
+and the partial group is dropped. A word that the RX FIFO cannot take because it is flushing or full is dropped and
+counted as an RX overflow.
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[11:2]``. Every access is a 32-bit word access whatever ``ahb_hsize`` says. A write takes
+no wait state. A read takes one wait state, and its data are sampled at the clock edge that ends the first data-phase
+cycle. ``ahb_hresp`` is always OKAY. Unlisted addresses read zero and ignore writes, as do writes to read-only
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 18 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 000h
+     - ``ID``
+     - RO
+     - 5749_5301h
+     - Identification
+   * - 010h
+     - ``TX_C2``
+     - RW
+     - 0000_001Ah
+     - Bits 7 to 0: C2 sent
+   * - 014h
+     - ``RX_C2_EXPECTED``
+     - RW
+     - 0000_001Ah
+     - Bits 7 to 0: expected C2
+   * - 018h
+     - ``INTEGRATION_SET``
+     - RW
+     - 0000_4E20h
+     - Bits 19 to 0: frames that a raw defect must last before it is declared (20,000 is 2.5 s)
+   * - 01Ch
+     - ``INTEGRATION_CLEAR``
+     - RW
+     - 0001_3880h
+     - Bits 19 to 0: frames that a declared defect must be absent before it clears (80,000 is 10 s)
+   * - 020h to 02Ch
+     - ``TX_J0_TRACE``
+     - RW
+     - 0
+     - 16 bytes of the J0 message, byte 0 in bits 31 to 24 of 020h
+   * - 030h to 03Ch
+     - ``TX_J1_TRACE``
+     - RW
+     - 0
+     - 16 bytes of the J1 message, in the same order
+   * - 040h to 04Ch
+     - ``RX_J0_EXPECTED``
+     - RW
+     - 0
+     - Expected J0 message
+   * - 050h to 05Ch
+     - ``RX_J1_EXPECTED``
+     - RW
+     - 0
+     - Expected J1 message
+   * - 060h to 06Ch
+     - ``RX_J0_ACCEPTED``
+     - RO
+     - 0
+     - Last accepted J0 message
+   * - 070h to 07Ch
+     - ``RX_J1_ACCEPTED``
+     - RO
+     - 0
+     - Last accepted J1 message
+   * - 080h
+     - ``RX_PATH``
+     - RO
+     - 0
+     - Bits 7 to 0: accepted C2. Bits 25 to 16: current pointer value.
+   * - 084h
+     - ``DEFECT_RAW``
+     - RO
+     - 0
+     - Defects in the last status from the receiver, see below
+   * - 088h
+     - ``DEFECT_DECLARED``
+     - RO
+     - 0
+     - Integrated defects (bits 0 to 9)
+   * - 08Ch
+     - ``DEFECT_STICKY``
+     - W1C
+     - 0
+     - Set while the raw defect is present, cleared by writing 1 while it is absent
+   * - 0A0h
+     - ``B1_ERRORS``
+     - WC
+     - 0
+     - Counters, 32 bits each, saturating
+   * - 0A4h
+     - ``B2_ERRORS``
+     - WC
+     - 0
+     -
+   * - 0A8h
+     - ``B3_ERRORS``
+     - WC
+     - 0
+     -
+   * - 0ACh
+     - ``REI_L``
+     - WC
+     - 0
+     - Far-end line errors from M1
+   * - 0B0h
+     - ``REI_P``
+     - WC
+     - 0
+     - Far-end path errors from G1
+   * - 0B4h
+     - ``POINTER_INCREMENTS``
+     - WC
+     - 0
+     -
+   * - 0B8h
+     - ``POINTER_DECREMENTS``
+     - WC
+     - 0
+     -
+   * - 0BCh
+     - ``NDF_EVENTS``
+     - WC
+     - 0
+     - New pointers taken with NDF
+   * - 0C0h
+     - ``OOF_EVENTS``
+     - WC
+     - 0
+     - Entries into OOF
+   * - 0C4h
+     - ``TX_UNDERFLOWS``
+     - WC
+     - 0
+     - Transmit payload underflows
+   * - 0C8h
+     - ``RX_OVERFLOWS``
+     - WC
+     - 0
+     - Receive FIFO words dropped
+
+The counters are of access type WC: a write of any value clears the counter. An increment that arrives at the same
+clock edge as the clearing write is kept, so the counter then holds that increment. An increment that arrives at the
+edge where a read samples the counter is not in the data returned, and is seen by the next read. No increment is ever
+lost.
+
+.. list-table:: Defect bits of DEFECT_RAW, DEFECT_DECLARED and DEFECT_STICKY
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Bit
+     - Name
+     - Raw condition
+   * - 0
+     - LOS
+     - Loss of signal from the receiver, or no receiver status for two frame times (rx_clk stopped or rx_rst_n held)
+   * - 1
+     - LOF
+     - Loss of frame
+   * - 2
+     - AIS_L
+     - Line AIS
+   * - 3
+     - RDI_L
+     - Line RDI
+   * - 4
+     - AIS_P
+     - Pointer in AIS
+   * - 5
+     - LOP_P
+     - Pointer in LOP
+   * - 6
+     - PLM_P
+     - Accepted C2 differs from ``RX_C2_EXPECTED``
+   * - 7
+     - TIM_L
+     - Accepted J0 message differs from ``RX_J0_EXPECTED``
+   * - 8
+     - TIM_P
+     - Accepted J1 message differs from ``RX_J1_EXPECTED``
+   * - 9
+     - RDI_P
+     - Path RDI
+   * - 10
+     - OOF
+     - Out of frame (raw and sticky only)
+   * - 11
+     - TX_INACTIVE
+     - No transmit status for two frame times (raw and sticky only)
+
+A trace message is 16 bytes, one a frame, and starts at the byte whose bit 7 is set. It is accepted when the same 16
+bytes arrive in three consecutive messages. C2 is accepted after five consecutive frames with the same value. PLM_P,
+TIM_L and TIM_P are compared at every receiver status, so a change of an expected value takes effect at the next frame.
+
+A defect is declared after its raw condition has been present in ``INTEGRATION_SET`` consecutive receiver statuses
+(one a frame) and cleared after ``INTEGRATION_CLEAR`` consecutive statuses without it. A value of 0 acts as 1.
+
+Transmit configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake. A write marks them changed.
+When no transfer is under way, all three are copied to the transmitter together, and the new values go out from the
+next frame on. A write during a transfer is sent by the next transfer. A trace change can therefore send one message
+that mixes old and new bytes, which the far end's acceptance rule ignores. After ``hresetn`` the reset values are sent
+in the same way.
+
+Resets
+------
+
+Each reset acts on its own clock domain only. ``tx_rst_n``, ``rx_rst_n`` and ``pcs_rst_n`` are asserted asynchronously
+and released through a synchroniser of their own domain. ``hresetn`` acts directly on every hclk register, so an AHB
+transfer in the first cycle after its release is accepted and completed. ``test_mode`` holds all four inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``tx_rst_n``
+     - The frame builder restarts at row 0, word 0, with payload fill until the start rule is met again. The read side
+       of the TX FIFO flushes (see below). The REI sums are cleared. The transmitter's status to the hclk side stops,
+       so TX_INACTIVE is raised if the reset lasts two frame times.
+   * - ``rx_rst_n``
+     - The framer goes out of frame with LOF and LOS clear, the pointer returns to LOP with no valid pointer, and the
+       write side of the RX FIFO flushes. Status to the hclk side and updates to the transmitter stop, so a reset of
+       two frame times raises LOS at the hclk side and RDI-L at the transmitter.
+   * - ``pcs_rst_n``
+     - The PCS gearbox empties and the write side of the TX FIFO and the read side of the RX FIFO flush.
+       ``pcs_tx_ready`` and ``pcs_rx_valid`` are low.
+   * - ``hresetn``
+     - Every register returns to its reset value, the counters and sticky bits clear, and the reset configuration is
+       sent to the transmitter.
+
+FIFO flush
+~~~~~~~~~~
+
+A reset of either side of a FIFO, however short, sets a flushing flag on that side. Only the synchronised acknowledge of
+the other side clears it. While either side is flushing, the reader sees the FIFO empty, the writer sees it full, both
+pointers return to zero and the data in the FIFO are discarded. ``pcs_tx_ready`` and ``pcs_rx_valid`` stay low until
+both sides are out of reset and the flush is done. A TX flush in mid-row leads to an underflow and a restart by the
+payload start rule.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - AHB read of a counter at the edge where it increments
+     - The read returns the old value. The increment is kept.
+   * - AHB write (clear) of a counter at the edge where it increments
+     - The counter holds that increment.
+   * - W1C write to ``DEFECT_STICKY`` while the raw defect is present
+     - The bit stays set.
+   * - Write of ``TX_C2`` or a trace during a frame
+     - Takes effect from a later frame, never within a frame.
+   * - Write of an expected value during a frame
+     - Compared from the next receiver status on.
+   * - FIFO read of an entry at the edge where it is written
+     - Cannot happen. The write pointer is published only after the write edge, so every read is of an entry written
+       at least one synchroniser delay before.
+   * - FIFO flush against traffic
+     - Words in flight are discarded. Transfers resume only after both sides have finished the flush.

@@ -1,0 +1,482 @@
+Galibier-WIS plan
+=================
+
+Galibier-WIS is the 10GBASE-W WAN interface sublayer of a single-port Ethernet-to-SONET line chip. In the transmit
+direction it takes the PCS's 66b block stream, two blocks per pcs_clk cycle, and maps it into an STS-192c SPE that
+leaves as one 72-bit line word per tx_clk cycle. In the receive direction it finds the frame in the received line
+words, checks it, follows the SPE pointer and returns the payload to the PCS. An AHB-Lite slave on hclk holds the
+configuration, defect states and counters. The block is built in IHP SG13G2 as one flat level, ``galibier_wis``, with
+about 31,000 instances (estimate) and eight RM_IHPSG13_2P_256x32_c2_bm_bist macros, four in each rate FIFO.
+
+What is seen at the ports and registers is specified in the Galibier-WIS interface, and the signals between units in
+the Galibier-WIS units. This plan gives the arithmetic behind both, the floorplan, the clocking and the test and
+verification plans. The targets are those of the Galibier-WIS hand-off sheet, Targets. One level is enough, so no
+partition is hardened, the flat sign-off run is also the flat timing run, and the whole IR-drop budget belongs to this
+level.
+
+Frame arithmetic
+----------------
+
+An STS-192c frame is 9 rows of 17,280 bytes sent in 125 us. At 9 bytes per line word a row is exactly 1,920 words and
+a frame is 17,280 tx_clk cycles. The byte in lane *l* of word *w* is in column 9 *w* + *l*.
+
+=============================  ====================  =========================================
+Part of a row                  Columns               Line words
+=============================  ====================  =========================================
+Transport overhead             0 to 575              0 to 63
+Path overhead (J1 in row 0)    576                   64, lane 0
+Fixed stuff                    577 to 639            64 lane 1 to 71 lane 0
+Payload                        640 to 17,279         71 lanes 1 to 8, then 72 to 1,919
+=============================  ====================  =========================================
+
+The transmitter uses the fixed pointer 522, so the SPE starts at row 0, column 576 and fills columns 576 to 17,279 of
+rows 0 to 8. The payload of a row is therefore 0 bytes in words 0 to 70, 8 bytes in word 71 and 9 bytes in each of
+words 72 to 1,919. That is 8 + 1,848 x 9 = 16,640 bytes, or exactly 1,040 FIFO words of 16 bytes, in every row.
+
+The receiver must handle any valid pointer. A pointer step is 192 columns, and 192 is a multiple of 3 but not of 9,
+so the SPE can start on lane 0, 3 or 6 of a word. Justification moves 192 bytes in row 3 (H3 or the 192 bytes after
+it).
+
+B2 byte *i* (0 to 191) covers the bytes whose column is congruent to *i* modulo 192. Because gcd(9, 192) = 3, the map
+from lane to B2 byte repeats every 192 / 3 = 64 words, and 1,920 is a multiple of 64, so every row starts at phase 0.
+Column 9 *w* + *l* is congruent to *l* modulo 3, so byte *i* is only ever fed from lanes *i* mod 3, *i* mod 3 + 3 and
+*i* mod 3 + 6, once from each in the 64 phases. Each accumulator byte therefore selects one of three lanes, and the
+frame-position strobes that drive the selects are a decode of the word index modulo 64.
+
+B2 excludes columns 0 to 575 of rows 0 to 2, the section overhead, and is taken before scrambling. Those excluded
+columns are words 0 to 63, exactly one 64-word phase cycle, so every B2 byte loses 3 bytes in each of rows 0 to 2 and
+covers 6 x 90 + 3 x 87 = 801 bytes a frame. The B2 of frame N goes out in row 4 of frame N+1 while frame N+1 is
+already accumulating, so each direction holds a 1,536-bit accumulator and a 1,536-bit result register that loads once
+a frame.
+
+Throughput
+----------
+
+The line carries 138.24 MHz x 72 bits = 9.95328 Gb/s, of which 16,640 bytes x 9 rows x 8,000 frames/s x 8 bits =
+9.58464 Gb/s is payload. In FIFO words the transmit side drains 74.88 M words/s on average and 138.24 MHz x 9 / 16 =
+77.76 M words/s at most, within a row.
+
+The PCS offers 78.125 MHz x 132 bits = 10.3125 Gb/s. The PCS gearbox writes one 128-bit word per pcs_clk cycle, so it
+takes 32 transfers in every 33 cycles, which is 78.125 MHz x 132 x 32/33 = 10.0 Gb/s or 78.125 M words/s. That is more
+than the transmit side drains even within a row, so with ``pcs_tx_valid`` held high the TX FIFO gains about 3.2 M
+words/s and must stop its writer at a level. The receive side is the other way round. The RX FIFO is written at most
+77.76 M words/s and read at up to 78.125 M words/s without back-pressure, so its level stays within a few words of
+empty and the PCS sees ``pcs_rx_valid`` in about 96% of pcs_clk cycles.
+
+The testbench measures four figures over whole frames that it checked against its model, per line-clock cycle,
+scaled to 138.24 MHz and printed with two decimals. The expected values follow from the figures above.
+
+====================  ===============
+Figure                Expected (Mb/s)
+====================  ===============
+``tx_line_mbps``      9953.28
+``rx_line_mbps``      9953.28
+``tx_payload_mbps``   9584.64
+``rx_payload_mbps``   9584.64
+====================  ===============
+
+Units and pipeline
+------------------
+
+The instance names, wrappers and signals between the units are those of the Galibier-WIS units. Every stage closes in
+one cycle of its clock at the slow corner, which is about 12 to 15 gate levels at 138.24 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 30
+
+   * - Unit
+     - Clock
+     - Job
+     - Pipeline budget
+   * - ``tx_pcs_gearbox``
+     - pcs_clk
+     - Registers 132 bits and valid at the north centre, packs them into 128-bit words, drives ``pcs_tx_ready``
+     - Port register, packing stage, ready from a flop
+   * - ``tx_fifo``
+     - pcs_clk, tx_clk
+     - Four macros, Gray pointers, flush handshake
+     - One stage of local flops in front of every macro, one capture stage behind it
+   * - ``tx_spe_gearbox``
+     - tx_clk
+     - Four-word byte buffer that returns 0, 8 or 9 payload bytes in the frame builder's lanes
+     - Byte pointer and buffer loop in one cycle, answer two cycles after the request
+   * - ``tx_frame_builder``
+     - tx_clk
+     - Frame position, overhead and fixed stuff, B1, B2, B3, REI and RDI, scrambler
+     - Line word from a flop at the south centre
+   * - ``rx_framer``, ``rx_aligner``
+     - rx_clk
+     - Port register, A1/A2 search at ``FRAMER_OFFSETS`` bit offsets on a 144-bit window, two-stage shifter
+     - Compare at every searched offset in one stage, shifter in two stages
+   * - ``rx_descrambler``, ``rx_bip``, ``rx_b2``
+     - rx_clk
+     - Descrambling, B1 and B3 counts, B2 accumulator and compare in row 4
+     - B2 error count (72 bits) summed over three cycles
+   * - ``rx_overhead``, ``rx_pointer``
+     - rx_clk
+     - K1/K2, M1, J0/J1 and C2 bytes, G1, pointer interpreter and justification tracking
+     - Outputs registered and aligned with their word
+   * - ``rx_payload``
+     - rx_clk
+     - Payload classification, pre-alignment and compaction into 128-bit words
+     - Classification and pre-alignment in earlier stages, compaction loop in one cycle
+   * - ``rx_fifo``
+     - rx_clk, pcs_clk
+     - Four macros, Gray pointers, flush handshake, drives ``pcs_rx_*``
+     - As ``tx_fifo``
+   * - ``wis_ahb``, ``wis_regs``
+     - hclk
+     - AHB-Lite slave, registers, defect integration, counters, trace and C2 acceptance
+     - Outputs from flops, reads with one wait state
+   * - ``wis_cdc``
+     - all
+     - Handshakes between the functional domains
+     - Two-stage synchronisers
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+A TX FIFO read must deliver its data to the gearbox within four tx_clk cycles of the request, because that is all the
+slack the four-word buffer holds at 9 bytes a cycle. The path is timed edge by edge.
+
+======  ========================================================================================
+Edge    Event
+======  ========================================================================================
+0       The read request is registered. The request flop has a copy at each macro, the read
+        enable is the only decision made in this cycle, and the local copies of the read
+        address already hold the next address.
+1       The four macros sample read enable and address at B_CLK.
+2       The data flops beside the macros capture ``B_DOUT``.
+3       The gearbox captures ``fifo_read_data`` with ``fifo_read_valid``, and uses it in the
+        following cycle, the fourth from the request.
+======  ========================================================================================
+
+The RX compaction loop closes in one rx_clk cycle. The fill count (0 to 15) selects the placement shift of a
+pre-aligned group of up to 9 bytes into a 25-byte buffer and decides the FIFO write enable when the fill reaches 16.
+The count of bytes in the word and their compaction into the low lanes are computed in the two stages before, so the
+loop holds only the fill-count shift and its update. The TX gearbox loop, byte pointer to buffer selection and back,
+is the matching loop on the transmit side. Both loops are groups of the skew schedule below.
+
+FIFO rules
+~~~~~~~~~~
+
+Each rate FIFO is four macros side by side, 128 bits by 256 entries, with port A writing and port B reading. Every
+macro input comes from a flop placed at that macro, and every macro output is captured by a flop placed at that macro.
+The macro has no handling of a read and a write to one entry, so the following rules keep them apart.
+
+* The Gray write pointer is published from the stage that writes the macro, after the write edge, never from an
+  earlier stage. A bench assertion checks every read against the last write edge of its entry.
+* The writer stops at a level of 256 minus the words in flight, which is 248. The write-side level counts words in
+  flight, so a word accepted on the last cycle before ready falls still has an entry.
+* TX payload starts, and restarts after an underflow, only at word 71 of a row and only once the read-side level is at
+  least 16 words. Underflow is counted only after such a start. The 16 words cover the request latency and the delay of
+  the pointer synchroniser, so the first row after a start cannot run dry while the PCS keeps supplying.
+* A reset of either side sets that side's flushing flag, which only the other side's synchronised acknowledge clears.
+  While it is set the reader sees the FIFO empty, the writer sees it full and both synchronised pointer copies are held
+  at zero.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between functional domains is in ``wis_cdc`` or in a FIFO, and each uses ``wis_sync`` with two stages.
+The FIFOs cross Gray pointers and flush acknowledges. ``wis_cdc`` uses a toggle request with data held until the
+toggle acknowledge returns, and the sending side sums counts while a transfer is under way. The crossings are listed in
+the Galibier-WIS units, Crossings.
+
+In ``func`` the functional clocks are asynchronous to each other. Every path between two of them ends at a
+synchroniser or at a register that takes held or Gray-coded data, so it is bounded by a maximum delay of the shorter of
+the two periods, with clock latency ignored and no hold check. The bound keeps the bits of one pointer value within
+one capturing cycle of each other, and lets held data settle before the toggle that announces it. The three line and
+PCS resets enter only their own synchronisers and are bounded to one tx_clk period in the same way.
+
+Clocks and modes
+----------------
+
+=========  ===========  =====================  ==================  ==================================
+Clock      Period (ns)  Uncertainty (ns)       Enters              Reaches
+=========  ===========  =====================  ==================  ==================================
+tx_clk     7.233        0.22 / 0.05            south centre        TX datapath, TX FIFO read ports
+rx_clk     7.233        0.22 / 0.05            south centre        RX datapath, RX FIFO write ports
+pcs_clk    12.8         0.384 / 0.05           north centre        PCS gearbox, TX FIFO write ports,
+                                                                   RX FIFO read ports
+hclk       16.0         0.48 / 0.05            west                AHB slave, registers, counters
+scan_clk   40.0         1.2 / 0.05             south centre        every register, through the muxes
+=========  ===========  =====================  ==================  ==================================
+
+The rx_clk period is that of 138.24 MHz + 20 ppm, which rounds to the same 7.233 ns. The uncertainty is given as
+setup / hold. Setup is 3% of the period and hold is 50 ps. Once clocks are propagated these cover jitter and margin only. Before CTS
+the constraints add a skew estimate of 0.3 ns to setup and 0.1 ns to hold, and model each scheduled sink by its planned
+offset. On-chip variation stays in a 5% derate (0.95 early, 1.05 late) on cells and nets.
+
+The corners are slow (1.08 V, 125 °C) for setup and hold, and fast (1.32 V) for hold. The standard cells are
+characterised at fast at −40 °C, and the macro's only fast library is at −55 °C, so the fast corner combines those two
+libraries.
+
+Every domain has a ``wis_clock_mux`` at the root of its tree that passes scan_clk while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and what is timed
+   * - func
+     - 0
+     - 0
+     - Four functional clocks, asynchronous except the paths named above
+   * - shift
+     - 1
+     - 1
+     - scan_clk only, at every mux, scan paths and clock gates
+   * - capture
+     - 1
+     - 0
+     - scan_clk only, at every mux, functional paths including those between domains
+
+``func`` and ``shift`` are the sign-off modes. Neither times scan capture, because ``func`` treats the domains as
+asynchronous and ``shift`` holds ``scan_en`` at 1. In capture one scan_clk edge launches from one domain's flops and
+the next captures in another's, through the same paths as the functional crossings. The project's own capture timing
+script therefore times the capture mode at both corners, for setup and hold, with paths between domains included, and
+the mean register arrivals of any two domains must lie within 0.3 ns of each other in capture. Hold repair covers the
+capture mode as well as ``func`` and ``shift``.
+
+Resets
+~~~~~~
+
+Each reset acts on its own domain only, with the effects given in the Galibier-WIS interface, Resets. ``tx_rst_n``,
+``rx_rst_n`` and ``pcs_rst_n`` assert asynchronously and release through a ``wis_reset_sync`` of their domain.
+``hresetn`` is released synchronously to hclk by the AHB protocol, so it resets every hclk register directly and is
+timed as an hclk input with recovery and removal checks. This matters most for registers that a bus write can reach.
+With a synchronised reset, a write in the first hclk cycle after release would land while the register is still held.
+``test_mode`` holds all four resets inactive. No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip between the PCS on the north side and the line-side serializer interface on the south
+side. Its core area is sized before scan insertion, so every flop is counted at the area of its scan flop.
+
+.. math::
+
+   A_\mathrm{core} = \frac{N_\mathrm{flop} \times 63.5\,\mu\mathrm{m}^2 + A_\mathrm{other\ cells}
+   + 8 \times 96{,}266.6\,\mu\mathrm{m}^2}{0.52}
+
+The scan flop sg13g2_sdfrbpq_1 is 63.5 um2 against 49.0 um2 for sg13g2_dfrbpq_1, and each macro is 702.83 x 136.97
+um. The plan's estimate is 11,200 flops (711,200 um2), 19,800 other cells (about 198,000 um2) and 770,133 um2 of
+macros. That gives 3.23 mm2 and a core of 3,600 x 900 um at 51.8% utilisation. The first synthesis replaces the
+estimate, and the outline then joins the limits at RTL freeze.
+
+=====================  =====================================================================================
+Item                   Placement
+=====================  =====================================================================================
+TX FIFO macros         Row along the north core edge, in R0 so that their pins face south into the core. Two
+                       west and two east of a centre gap of about 600 um.
+RX FIFO macros         The same row along the south core edge, in MX so that their pins face north.
+Spacing                20 um between the macros of a pair, 30 um keep-out on the pin side. A pair is 1,425.7 um
+                       wide, so about 74 um remain at each end of a row.
+Logic band             900 − 2 x (136.97 + 30) = 566 um between the keep-outs.
+TX logic               Northern half of the band, near the TX FIFO pins. PCS gearbox and PCS port registers at
+                       the north centre.
+RX logic               Southern half of the band, near the RX FIFO pins. Framer, aligner and line registers at
+                       the south centre.
+hclk block             West end, with the AHB and scan pins.
+B2 accumulators        About 250,000 um2 each with their result registers, spread along their half of the band.
+                       The strobes and data lanes are registered at the B2 block and replicated per quarter.
+=====================  =====================================================================================
+
+The north centre gap holds the 265 PCS pins and the south centre gap the 149 line, clock and reset pins. The 122 AHB
+and scan pins are on the west edge. Signals route on Metal1 to Metal5. Pins on the north and south edges are on
+Metal4, pins on the west edge on Metal3.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails along the standard-cell rows, Metal5 horizontal straps and TopMetal1 vertical straps. The
+Metal5 straps also cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them, with
+``VDDARRAY!`` on the block's VDD. The TopMetal1 straps connect to the rails and to the Metal5 straps, and they are the
+block's supply pins. TopMetal2 is left to the chip. The first grid has TopMetal1 pairs every 100 um and Metal5 pairs
+every 50 um, and the strap widths are set from the first IR-drop run.
+
+Static IR drop is judged from feed points where the chip's TopMetal2 straps would cross the TopMetal1 straps, at the
+pitch stated in the Galibier-WIS integration notes, Supply. The limit is 3% per rail, and this level takes the whole
+budget. The workload run gives the activity for the power figures.
+
+Clock trees and skew schedule
+-----------------------------
+
+Each clock has its own tree from its entry point, with the test mux at the root. The strip is 3.6 mm long, so trees
+are built from the centre outwards with double-width trunks. Insertion delay must stay at most 2.7 ns at every sink,
+scheduled sinks included, in both modes. Skew must stay within 0.6 ns among the unscheduled sinks of a domain. The
+clock transition at the macro clock pins must stay at most 0.19 ns at slow, because the macros' input hold times grow
+with it (A_DIN hold is 1.20 ns at a 0.6 ns transition).
+
+In ``shift`` scan_clk enters at the south centre and reaches the tx_clk and rx_clk muxes beside it, the pcs_clk mux
+900 um away and the hclk mux 1.8 mm away. Each tree's ``func`` target leaves room for that feed, which the
+Galibier-WIS design review found missing in R9. The feed delays below
+and the resulting ``shift`` means are estimates that the project's clock report replaces. That report gives insertion
+and skew in both modes at both corners, the difference between domain means in capture, and the skew schedule.
+
+=========  ====================  ==================  =================
+Domain     ``func`` mean, slow   scan_clk feed       ``shift`` mean
+=========  ====================  ==================  =================
+tx_clk     2.2 ns                0.1 ns              2.3 ns
+rx_clk     2.2 ns                0.1 ns              2.3 ns
+pcs_clk    2.0 ns                0.35 ns             2.35 ns
+hclk       1.5 ns                0.7 ns              2.2 ns
+=========  ====================  ==================  =================
+
+Schedule
+~~~~~~~~
+
+The macros and the two loops need a useful-skew schedule. An offset is measured from the mean arrival at the domain's
+unscheduled registers, in ``func``, at each corner. Each measured offset must lie within ±0.15 ns of its planned
+value at each corner, and hold and setup must pass with every offset at either end of that tolerance.
+
+=====================  =============================================  =========  ===============================
+Group                  Sinks                                          Clock      Planned offset, slow / fast (ns)
+=====================  =============================================  =========  ===============================
+TX FIFO read           B_CLK of the four TX macros                    tx_clk     −0.9 / −0.45
+TX FIFO write          A_CLK of the four TX macros                    pcs_clk    −0.9 / −0.45
+RX FIFO write          A_CLK of the four RX macros                    rx_clk     −0.9 / −0.45
+RX FIFO read           B_CLK of the four RX macros                    pcs_clk    −0.9 / −0.45
+RX compaction loop     Fill count and placement buffer registers      rx_clk     0 / 0, from placed timing
+TX gearbox loop        Byte pointer and buffer registers              tx_clk     0 / 0, from placed timing
+=====================  =============================================  =========  ===============================
+
+The loop offsets of 0 / 0 are first values only. They are fixed from placed timing before CTS, and the plan is updated
+with the values that CTS then targets.
+
+The checks use the macro's Liberty figures at a 0.19 ns clock transition, over the data transitions that a local flop
+gives, and the scan flop's figures into one macro pin (about 8 fF). The macro's setup times on address and data are
+negative and are left out.
+
+=====================================  ==============  ==============
+Figure (ns)                            Slow            Fast
+=====================================  ==============  ==============
+Read access, B_CLK to B_DOUT (10 fF)   5.35            1.94
+A_DIN hold                             1.04 to 1.09    0.39 to 0.42
+A_ADDR and B_ADDR hold                 0.97 to 1.02    0.40 to 0.43
+A_WEN, A_MEN, B_MEN setup              up to 0.45      up to 0.20
+Scan flop clock to Q                   0.35            0.16
+Scan flop setup / hold                 0.2 / 0.15      0.1 / 0.1
+=====================================  ==============  ==============
+
+The margins below use a launching or capturing local flop at the domain mean, 0.05 ns of wire, and the placed
+uncertainties. Margins are before the 5% derate, which takes about 0.1 ns at slow and 0.05 ns at fast from these short
+paths. The read path also loses 5% of the access time to the derate.
+
+=======================================  =======  ==========  ===========  ===========
+Margin (ns)                              Corner   Early end   Plan         Late end
+=======================================  =======  ==========  ===========  ===========
+Macro input hold (A_DIN)                 slow     +0.31       +0.16        +0.01
+Macro input hold (A_ADDR, B_ADDR)        slow     +0.38       +0.23        +0.08
+Macro input hold (A_ADDR, B_ADDR)        fast     +0.33       +0.18        +0.03
+Macro input setup (A_WEN), tx_clk        slow     +5.11       +5.26        +5.41
+Read data setup, tx_clk                  slow     +2.46       +2.31        +2.16
+Read data hold                           fast     +1.19       +1.34        +1.49
+=======================================  =======  ==========  ===========  ===========
+
+The early end of the tolerance is 0.15 ns earlier than the plan (−1.05 ns at slow, −0.60 ns at fast) and the late
+end 0.15 ns later (−0.75 ns and −0.30 ns). Hold at the macro inputs is worst at the late end. There the margin of
+0.01 to 0.08 ns at slow and 0.03 ns at fast is smaller than the derate plus the spread of the local flops within the
+domain's skew, so hold repair adds a delay cell to those inputs. This costs no setup, because the same inputs have
+about 5 ns of setup margin. One or two delay cells on each of the 384 address and data inputs of the eight macros come
+to at most 12,500 um2, under 1.5% of the standard-cell area against the limit of 8%.
+
+Read data setup is worst at the late end as well. Its 2.16 ns, about 1.8 ns after the derate, is what is left for the
+wire to the capture flop and that flop's own skew. Without the offset it would be about 1.0 ns. On the pcs_clk side
+the same paths have about 5.4 ns more. Every margin in the table is positive at both ends of the tolerance before the
+derate, and after it only the macro input hold at the late end can fall short, which hold repair closes.
+
+The loop groups sit at the domain mean, so the loop itself sees up to 0.3 ns of skew between its own registers at the
+two ends of the tolerance. That leaves 7.233 − 0.22 − 0.3 − 0.35 − 0.2 = 6.16 ns at slow for the loop logic.
+
+Port margins
+~~~~~~~~~~~~
+
+The port budgets are given in the Galibier-WIS integration notes, Ports, and count from the mean clock arrival at the
+block's registers. Every port is registered at its edge, so the remaining time inside the block is large except on
+the line side.
+
+============================  ===========================================  =====================
+Port group                    Time left inside the block (slow)            Use
+============================  ===========================================  =====================
+``line_tx_data``              7.233 − 3.3 − 0.22 = 3.71 ns                 clock to Q and wire
+``line_rx_data``              7.233 − 2.9 − 0.22 − 0.2 = 3.91 ns           wire and setup
+``pcs_tx_*`` in               12.8 − 5.8 − 0.384 − 0.2 = 6.42 ns           wire and setup
+``pcs_rx_*``, ready out       12.8 − 5.1 − 0.384 = 7.32 ns                 clock to Q and wire
+AHB in, AHB out               16.0 − 8.8 − 0.48 = 6.72 ns                  either direction
+============================  ===========================================  =====================
+
+No path runs from an AHB input to an AHB output, because the two budgets together exceed the period.
+
+Test
+----
+
+The design has full scan with muxed-D flops. Synthesis maps to plain flops, the scan swap comes after the floorplan,
+and the chains are stitched by location after global placement. There are 16 chains. A chain never crosses a clock
+domain, so no lockup latches are needed, and chains are shared among the domains in proportion to their flops, at
+least one each (about 700 flops a chain). A chain never ends on a synchroniser's first stage, so that the first
+stage's only load stays the second stage, as the crossing check requires.
+
+``test_mode`` selects scan_clk at every domain's clock mux and holds the resets inactive. ``scan_en`` drives the
+muxed-D select of every scan flop and the test enable of every clock gate. Clock gates (``wis_clock_gate``) sit on the
+error counters, the trace buffers and the B2 result registers, and their enable logic is itself scanned. The macros
+are not covered by scan. Their BIST ports are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the macro's
+datasheet requires. A short simulation shifts a pattern through every chain in ``shift``.
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model come before the RTL. The model builds the transmit
+line stream from the payload and configuration, computes B1, B2 and B3 independently of the RTL, and takes the
+received line stream back to payload, defects and counter values. The self-checking testbench is written from the
+specification by someone other than the RTL's author. It runs in at most 12 runs of under 40 s together, each chosen
+by a ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - Sustained loopback of at least six frames after lock with ``pcs_tx_valid`` held high, every payload byte checked,
+       the four figures printed, activity for power
+   * - ``test=framing``
+     - Framing at random bit offsets, OOF, LOF and LOS, reframing time
+   * - ``test=parity``
+     - B1, B2 and B3 errors, REI-L and REI-P, a frame whose B2 the bench computes on its own, several frames above 255
+       B2 errors followed by clean frames
+   * - ``test=pointer``
+     - Increments, decrements, NDF, AIS-P and LOP-P, payload across justifications
+   * - ``test=defects``
+     - Every defect with short programmed integration times, trace and C2 acceptance, PLM and TIM
+   * - ``test=resets``
+     - Each reset alone in mid-traffic, pulses shorter than the other side's clock period, an access in the first
+       cycle after each reset ends (after ``hresetn``, a write of a non-default value read back)
+   * - ``test=rx_clock_stop``
+     - rx_clk stopped in mid-traffic, LOS at the hclk side, RDI-L and zero REI from the transmitter
+   * - ``test=rx_slip``
+     - An rx_clk offset large enough to slip frames, far-end REI totals
+   * - ``test=registers``
+     - Register map, reset values, counter and W1C collisions, configuration handshake
+   * - ``test=fifo_stress``
+     - PCS valid held high, random clock phases, the read-after-write assertion on both FIFOs
+   * - ``test=underflow``
+     - Payload start rule, forced underflow and restart, ``TX_UNDERFLOWS`` read back
+
+Besides the testbench, the sign-off run covers the testbench on RTL and netlists, mutants from the first landing
+whose testbench passes (surviving mutants get better tests), coverage from RTL freeze on, equivalence, crossings,
+timing in both modes, the port budgets and the physical checks. The project's own scripts cover the chain shift
+simulation, a short four-state simulation in which no control output is unknown after reset, the capture timing, the
+clock report with the skew schedule, and the floorplan and scan check in CI.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet. After freeze, an RTL change needs a reason from a report, a review or a failing
+test, and the core outline joins the limits of the sign-off configuration at that point.

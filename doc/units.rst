@@ -1,0 +1,158 @@
+Galibier-WIS units
+==================
+
+This page fixes the signals between the units of ``galibier_wis`` and the cycle budgets inside them. The ports and
+the line format are those of the interface document. Clocks named here are the outputs of the test clock muxes, and
+resets are the outputs of the reset synchronisers, so every unit sees one clock and one active-low reset.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Instance
+     - Clock
+     - Module
+   * - ``u_tx_pcs_gearbox``
+     - pcs_clk
+     - ``tx_pcs_gearbox``
+   * - ``u_tx_fifo``
+     - pcs_clk, tx_clk
+     - ``tx_fifo`` with four ``wis_sram_2p``
+   * - ``u_tx_spe_gearbox``
+     - tx_clk
+     - ``tx_spe_gearbox``
+   * - ``u_tx_frame_builder``
+     - tx_clk
+     - ``tx_frame_builder``, which holds ``tx_b2``, ``tx_bip`` and ``tx_scrambler``
+   * - ``u_rx_framer``, ``u_rx_aligner``, ``u_rx_descrambler``
+     - rx_clk
+     - Front end
+   * - ``u_rx_b2``, ``u_rx_bip``, ``u_rx_overhead``
+     - rx_clk
+     - Checks
+   * - ``u_rx_pointer``, ``u_rx_payload``
+     - rx_clk
+     - SPE
+   * - ``u_rx_fifo``
+     - rx_clk, pcs_clk
+     - ``rx_fifo`` with four ``wis_sram_2p``
+   * - ``u_ahb``, ``u_regs``
+     - hclk
+     - ``wis_ahb``, ``wis_regs``
+   * - ``u_cdc``
+     - all
+     - ``wis_cdc``
+   * - ``u_tx_clock_mux`` and the like
+     - -
+     - ``wis_clock_mux``, ``wis_reset_sync``
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Module
+     - Ports
+     - Behaviour
+   * - ``wis_sram_2p``
+     - ``write_clock``, ``write_enable``, ``write_address[7:0]``, ``write_data[31:0]``, ``read_clock``,
+       ``read_enable``, ``read_address[7:0]``, ``read_data[31:0]``
+     - One RM_IHPSG13_2P_256x32_c2_bm_bist. Port A writes, port B reads. ``read_data`` changes after the read clock
+       edge that samples ``read_enable`` and holds until the next read. BIST inputs tied off, A_DLY and B_DLY tied to 1,
+       bit masks all ones.
+   * - ``wis_clock_gate``
+     - ``clock``, ``enable``, ``test_enable``, ``gated_clock``
+     - Latch-based gate (sg13g2_slgcp_1). ``test_enable`` is ``scan_en``.
+   * - ``wis_clock_mux``
+     - ``functional_clock``, ``test_clock``, ``test_mode``, ``clock``
+     - Passes ``test_clock`` while ``test_mode`` is high
+   * - ``wis_sync``
+     - ``clock``, ``reset_n``, ``data_in``, ``data_out``; parameters ``WIDTH``, ``STAGES`` (2)
+     - Flop chain for single-bit or Gray-coded signals
+   * - ``wis_reset_sync``
+     - ``clock``, ``reset_in_n``, ``test_mode``, ``reset_out_n``
+     - Asserts at once, releases after two edges, held inactive by ``test_mode``
+
+Transmit path
+-------------
+
+``tx_pcs_gearbox`` to ``tx_fifo`` (pcs_clk)
+  ``fifo_write_enable``, ``fifo_write_data[127:0]``, ``fifo_write_level[8:0]`` (the write side's own count of used
+  entries, words in flight included), ``fifo_write_ready`` (low while flushing). The gearbox raises ``pcs_tx_ready``
+  only when the level is below 248.
+
+``tx_fifo`` to ``tx_spe_gearbox`` (tx_clk)
+  ``fifo_read_request`` from the gearbox; ``fifo_read_data[127:0]`` with ``fifo_read_valid`` exactly three cycles
+  later at the gearbox input; ``fifo_read_level[8:0]`` (entries known written, after synchronisation). The gearbox
+  decides the request combinationally in cycle 0 and ``tx_fifo`` registers it at edge 0 in one copy per macro, so the
+  request flop decides at edge 0, the macros sample at edge 1, the data flop beside the macros captures at edge 2 and the
+  gearbox captures at edge 3, which is four cycles from request to use.
+
+``tx_frame_builder`` to ``tx_spe_gearbox`` (tx_clk)
+  The frame builder announces two cycles ahead how many payload bytes the word needs (``payload_request``,
+  ``payload_count`` 8 or 9) and the gearbox returns ``payload_bytes[71:0]``, left-aligned in lane order, with
+  ``payload_available``. Start and underflow follow the interface document.
+
+Transmit side signals to ``wis_cdc``
+  ``tx_frame_tick`` (one cycle at row 0, word 0), ``tx_underflow`` (one cycle per underflow). From ``wis_cdc``:
+  ``tx_c2[7:0]``, ``tx_j0_trace[127:0]``, ``tx_j1_trace[127:0]`` as held values, and ``rx_report_valid`` (one cycle per
+  receiver frame) with ``rx_report_b2_errors[10:0]``, ``rx_report_b3_errors[3:0]``, ``rx_report_rdi_l``,
+  ``rx_report_rdi_p``. The REI sums and the two-frame watchdog live in ``tx_frame_builder``.
+
+Receive path
+------------
+
+``rx_descrambler`` output, to the checks and ``rx_pointer`` (registered)
+  ``word[71:0]`` (descrambled), ``scrambled_word[71:0]`` (for B1), ``row[3:0]``, ``word_index[10:0]``,
+  ``in_frame``. Position counts free-run through 17,280 words, so they continue out of frame.
+
+``rx_pointer`` output, to ``rx_bip``, ``rx_overhead`` and ``rx_payload`` (registered, aligned with its word)
+  ``spe_word[71:0]``, ``spe_mask[8:0]`` (lanes that hold SPE bytes, bit 8 for lane 0), ``spe_first`` (the word holds
+  J1), ``poh_valid``, ``poh_lane[3:0]``, ``poh_row[3:0]`` (path overhead row 0 to 8), ``pointer_normal``,
+  ``pointer_ais``, ``pointer_lop``, ``pointer_value[9:0]``, and one-cycle ``pointer_increment``,
+  ``pointer_decrement``, ``pointer_ndf``.
+
+``rx_payload`` to ``rx_fifo`` (rx_clk)
+  ``fifo_write_enable``, ``fifo_write_data[127:0]``, ``fifo_write_ready`` (low while flushing or at level 248).
+
+Receive side signals to ``wis_cdc``
+  ``rx_frame_tick`` at row 0, word 0 of the free-running position, one-cycle error counts with their valid
+  (``b1_errors[3:0]``, ``b2_errors[10:0]``, ``b3_errors[3:0]``, ``rei_l[7:0]``, ``rei_p[3:0]``), one-cycle events
+  (pointer increment, decrement, NDF, OOF entry, RX overflow), the defect levels (LOS, LOF, OOF, AIS-L, RDI-L, AIS-P,
+  LOP-P, RDI-P), and the per-frame path overhead bytes (``j0_byte``, ``j1_byte``, ``c2_byte`` with a valid each).
+  Trace and C2 acceptance run at the hclk side in ``wis_regs``.
+
+Crossings
+---------
+
+``wis_cdc`` holds every crossing between functional domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Path
+     - Scheme
+     - Contents
+   * - hclk to tx_clk
+     - Toggle request, held data, toggle acknowledge
+     - C2 and both trace messages
+   * - rx_clk to hclk
+     - Toggle request once a receiver frame, held data, acknowledge
+     - Counts summed since the last transfer, defect levels, path overhead bytes, pointer value
+   * - tx_clk to hclk
+     - The same, once a transmitter frame
+     - Underflows summed since the last transfer
+   * - rx_clk to tx_clk
+     - The same, once a receiver frame
+     - B2 and B3 error counts summed since the last transfer, RDI-L and RDI-P requests
+
+The sending side sums counts while a transfer is in flight, so none is lost. Each sum saturates at its port width
+(the rx_clk to hclk sums are 16 bits each), which never cuts what M1 and G1 can send. The top gates ``hresetn`` with
+``test_mode`` into ``hclk_reset_n``, which resets every hclk register directly. The FIFOs keep their own Gray pointer
+synchronisers and flush handshakes.
