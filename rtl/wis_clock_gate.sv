@@ -1,0 +1,18 @@
+// Clock gate
+
+module wis_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  // Latch the enable while the clock is low
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gated_clock),
+    .GATE (enable),
+    .CLK  (clock),
+    .SCE  (test_enable)
+  );
+
+endmodule
