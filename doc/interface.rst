@@ -475,11 +475,12 @@ A defect is declared after its raw condition has been present in ``INTEGRATION_S
 Transmit configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake. A write marks them changed.
-When no transfer is under way, all three are copied to the transmitter together, and the new values go out from the
-next frame on. A write during a transfer is sent by the next transfer. A trace change can therefore send one message
-that mixes old and new bytes, which the far end's acceptance rule ignores. After ``hresetn`` the reset values are sent
-in the same way.
+``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake that repeats whenever no
+transfer is under way, so the transmitter always holds a copy that is at most a few hundred nanoseconds old. The
+transmitter applies a new copy only at its next frame start, so a write takes effect from a later frame and never
+within a frame. A trace change can send one message that mixes old and new bytes, which the far end's acceptance rule
+ignores. After ``tx_rst_n`` the transmitter starts from the reset values and takes the current copy before its first
+J0, J1 or C2 byte. After ``hresetn`` the reset values are sent in the same way.
 
 Resets
 ------

@@ -180,14 +180,16 @@ Crossings
 ~~~~~~~~~
 
 Every crossing between functional domains is in ``wis_cdc`` or in a FIFO, and each uses ``wis_sync`` with two stages.
-The FIFOs cross Gray pointers and flush acknowledges. ``wis_cdc`` uses a toggle request with data held until the
-toggle acknowledge returns, and the sending side sums counts while a transfer is under way. The crossings are listed in
+The FIFOs cross Gray pointers and flush acknowledges. ``wis_cdc`` uses a four-phase handshake. The sender holds the data and raises a level
+request, and the receiver takes the data on the synchronised rising edge of the request. A level request is used in
+place of a toggle because a toggle flop that is reset in mid-transfer looks like a new request. The sending side sums
+counts while a transfer is under way. The crossings are listed in
 the Galibier-WIS units, Crossings.
 
 In ``func`` the functional clocks are asynchronous to each other. Every path between two of them ends at a
 synchroniser or at a register that takes held or Gray-coded data, so it is bounded by a maximum delay of the shorter of
 the two periods, with clock latency ignored and no hold check. The bound keeps the bits of one pointer value within
-one capturing cycle of each other, and lets held data settle before the toggle that announces it. The three line and
+one capturing cycle of each other, and lets held data settle before the request that announces it. The three line and
 PCS resets enter only their own synchronisers and are bounded to one tx_clk period in the same way.
 
 Clocks and modes

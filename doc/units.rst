@@ -140,10 +140,10 @@ Crossings
      - Scheme
      - Contents
    * - hclk to tx_clk
-     - Toggle request, held data, toggle acknowledge
+     - Four-phase request and acknowledge, held data
      - C2 and both trace messages
    * - rx_clk to hclk
-     - Toggle request once a receiver frame, held data, acknowledge
+     - Four-phase handshake once a receiver frame, held data
      - Counts summed since the last transfer, defect levels, path overhead bytes, pointer value
    * - tx_clk to hclk
      - The same, once a transmitter frame
