@@ -104,14 +104,16 @@ module tx_fifo (
   );
 
   // Synchronise the Gray pointers
-  wis_sync #(.WIDTH(9)) u_read_gray_sync (
+  // A reset tears the pointer of its own side. The pointers take one stage more than the flush flags, so the other
+  // side is holding before a torn value can come out of its synchroniser.
+  wis_sync #(.WIDTH(9), .STAGES(3)) u_read_gray_sync (
     .clock    (write_clock),
     .reset_n  (write_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_synced)
   );
 
-  wis_sync #(.WIDTH(9)) u_write_gray_sync (
+  wis_sync #(.WIDTH(9), .STAGES(3)) u_write_gray_sync (
     .clock    (read_clock),
     .reset_n  (read_reset_n),
     .data_in  (write_gray),
