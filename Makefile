@@ -1,0 +1,123 @@
+# Galibier-WIS build
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/galibier_wis
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := constraints/galibier_wis.func.sdc
+MODE_SDCS := $(FUNC_SDC) constraints/galibier_wis.shift.sdc constraints/galibier_wis.capture.sdc
+SETTINGS := flow/settings.tcl
+NETLIST := $(BUILD)/synth/galibier_wis.v
+LOGS := $(BUILD)/logs
+
+export BUILD
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+.PHONY: synth floorplan pdn place stitch dplace ci-flow ci-checks check-floorplan check-floorplan-test early clean FORCE
+.DELETE_ON_ERROR:
+
+# Stages
+synth: $(NETLIST)
+floorplan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place_global.odb
+stitch: $(BUILD)/stitch.odb
+dplace: $(BUILD)/placed.odb
+
+# Write a stamp of the inputs' content, touched only when the content changes
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one layout script with its log
+define run_layout
+	@echo "layout: $(1)"
+	$(call layout,flow/$(1).tcl) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
+	@grep -h -E '^(floorplan|scan|wrote)' $(LOGS)/$(1).log || true
+endef
+
+# Synthesis
+$(BUILD)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk $(DESIGN_JSON) FORCE
+	$(stamp)
+
+$(NETLIST): $(BUILD)/synth.stamp
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL_FILES)) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -E 'FLOW-040|FLOW-046' $(LOGS)/synth.log || true
+
+# Floorplan and scan flop swap
+$(BUILD)/floorplan.stamp: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/scan.odb: $(BUILD)/floorplan.stamp
+	$(call run_layout,floorplan)
+	$(call run_layout,scan_swap)
+
+# Power grid
+$(BUILD)/pdn.stamp: $(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run_layout,pdn)
+
+# Global placement
+$(BUILD)/place_global.stamp: $(BUILD)/pdn.odb flow/place_global.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/place_global.odb: $(BUILD)/place_global.stamp
+	$(call run_layout,place_global)
+
+# Scan chains
+$(BUILD)/stitch.stamp: $(BUILD)/place_global.odb flow/scan_stitch.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
+	$(call run_layout,scan_stitch)
+
+# Detailed placement
+$(BUILD)/placed.stamp: $(BUILD)/stitch.odb flow/place_detail.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/placed.odb: $(BUILD)/placed.stamp
+	$(call run_layout,place_detail)
+	@cat $(BUILD)/reports/placed_summary.rpt
+
+# Checks of every mode on the legal placement
+ci-checks: $(BUILD)/placed.odb
+	@for mode in func shift capture; do \
+	    echo "ci: constraints of $$mode"; \
+	    CHECK_STEP=placed CHECK_SDC=constraints/galibier_wis.$$mode.sdc $(call layout,flow/ci_checks.tcl) \
+	        > $(LOGS)/ci_$$mode.log 2>&1 || { grep 'check:' $(LOGS)/ci_$$mode.log; tail -5 $(LOGS)/ci_$$mode.log; exit 1; }; \
+	    grep 'check:' $(LOGS)/ci_$$mode.log; \
+	    $(LOG_CHECK) $(LOGS)/ci_$$mode.log || exit 1; \
+	done
+
+ci-flow: ci-checks check-floorplan check-floorplan-test
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/placed.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --chains $(BUILD)/scan_chains.tsv --settings $(SETTINGS)
+
+# The check must fail on a floorplan that breaks its rules
+check-floorplan-test:
+	@echo "check-floorplan-test: expecting failures on tests/cases/floorplan_bad.def"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS); then \
+	    echo "check-floorplan-test: FAIL, the bad floorplan passed"; exit 1; \
+	else \
+	    echo "check-floorplan-test: PASS, the bad floorplan was refused"; \
+	fi
+
+# Early sign-off on the placed layout
+early: $(BUILD)/placed.odb
+	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

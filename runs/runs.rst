@@ -1,0 +1,21 @@
+Runs
+====
+
+Placement runs at the slow corner (1.08 V, 125 C), with scan flops, 5% derates and the pre-tree
+uncertainty (setup 3% of the period plus 0.3 ns, hold 0.05 plus 0.1 ns). Clocks are ideal, so
+hold figures before the tree only show the macro input hold that the skew schedule covers.
+Routing has not been run, so overflow and DRC counts are not available.
+
+====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
+Run   Stage          WNS tx / rx / pcs / hclk  TNS (ns)    Hold   Overflow    DRC        Cells        Area (util)
+                     (ns)                                  (ns)
+====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
+01    Detailed       1.744 / 2.104 / 5.829 /  0.0         -0.75  not routed  not run    not recorded  2,122,959 um2
+      placement      3.446                                                                           (53%)
+02    Detailed       0.490 / 2.727 / 6.721 /  0.0         -0.70  not routed  not run    63,853       2,131,018 um2
+      placement      4.003                                                                           (54%)
+03    Detailed       0.468 / 2.155 / 6.338 /  0.0         -0.69  not routed  not run    62,929       2,122,668 um2
+      placement      3.812                                                                           (53%)
+====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
+
+Records: ``run-01-first-placement.rst``, ``run-02-balanced-chains.rst``, ``run-03-early-sign-off.rst``.
