@@ -12,3 +12,6 @@ synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3)
 
 # Run a layout script: $(call layout,SCRIPT)
 layout = $(LAYOUT) $(1)
+
+# Simulate a netlist from an unknown state: $(call simulate_netlist,FILE_LIST,TOP,NETLIST,PLUSARGS)
+simulate_netlist = poppy sim -f $(1) $(3) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(4)
