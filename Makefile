@@ -121,3 +121,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include scripts/checks.mk

@@ -63,6 +63,31 @@ if {[tcl::mathop::+ {*}[dict values $chains_of]] != $scan_chains} {
     error "scan stitch: the settings share out [tcl::mathop::+ {*}[dict values $chains_of]] chains instead of $scan_chains"
 }
 
+# Tell whether a flop's D input comes from a macro output, through buffers and inverters only
+proc loads_macro_data {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+            return 0
+        }
+        set net [[lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    return 0
+}
+
 # Order flops by column from west to east, snaking north and south
 proc snake_key {inst column_width dbu} {
     lassign [$inst getLocation] x y
@@ -91,8 +116,11 @@ foreach clock $clocks {
         }}} $keyed] {lindex $item 2}]
 
         # Move the last ordinary flop to the end, so that no chain ends on a first stage
+        # A flop that loads macro read data holds an unknown value after reset, so it would leave scan_out unknown
+        # in functional mode. Such flops are passed over too.
         for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-            if {![dict exists $first_stages [[lindex $chain $last] getName]]} {
+            set candidate [lindex $chain $last]
+            if {![dict exists $first_stages [$candidate getName]] && ![loads_macro_data $candidate]} {
                 break
             }
         }

@@ -1,0 +1,172 @@
+Galibier-WIS test scripts
+=========================
+
+Two simulations of the placed netlist cover what the sign-off run does not: a shift through every scan chain, and a
+four-state reset simulation in functional mode. Both read the netlist that is written from the legal placement
+(``build/galibier_wis/checks/placed.v``), the kit's cell models and SRAM model in place in the PDK, and a model of the
+scan flops (``tests/scan/sg13g2_scan_flops.v``) that uses the kit's four-state tables and gives Q a delay of 100 ps.
+Every flop, latch and macro output starts unknown, and the simulator runs without timing.
+
+Running the checks
+------------------
+
+Each target builds the placement first if it is out of date, writes the netlist, and prints the bench's progress as it
+runs. The log goes to ``build/galibier_wis/logs/TARGET.log``. A target passes only when the simulator exits with 0 and
+the bench prints its own PASS line, so a bench that cannot be built or stops early fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it runs
+   * - ``make scan-shift``
+     - Shift through all 16 chains, lengths compared with the stitch report
+   * - ``make scan-shift-selftest``
+     - The same on a copy of the netlist whose chain 7 is cut at flop 400. Passes when the bench fails on chain 7
+   * - ``make four-state``
+     - Reset from an unknown state, control outputs and ``line_tx_data`` judged
+   * - ``make four-state-selftest``
+     - The same on a copy whose ``pcs_tx_ready`` flop has its reset pin tied inactive. Passes when the bench finds
+       ``pcs_tx_ready`` unknown under reset
+
+``tests/cases/netlist_fault.py`` writes the faulty copies. It stops with an error if the cell to change is not found
+exactly once, so a self-test cannot pass on an unchanged netlist.
+
+Scan shift
+----------
+
+The bench (``tests/scan/scan_shift_tb.sv``) sets ``test_mode`` and ``scan_en`` high, holds the four functional clocks
+low and keeps all four resets asserted. A flop can then move only if its domain's clock mux passes ``scan_clk`` and
+``test_mode`` holds its reset inactive. ``scan_clk`` runs at 25 MHz. ``scan_in`` is driven and ``scan_out`` sampled
+while ``scan_clk`` is low.
+
+Each chain receives 16 zeros, a single 1 as a marker, then a PRBS15 sequence (x^15 + x^14 + 1, a seed for each chain)
+64 bits longer than the longest chain in the stitch report, and zeros to flush it out. For the longest chain of 1,097
+flops that is 2,339 shift cycles. The measured length of a chain is the number of cycles between the marker going in
+and coming out. A chain passes when all of the following hold:
+
+* The measured length equals the number of flops that the stitch report (``build/galibier_wis/scan_chains.tsv``)
+  lists for the chain.
+* ``scan_out`` first becomes known in exactly that cycle, when the first zero arrives.
+* Every later bit equals the input bit delayed by the length.
+
+A cut chain stays unknown at ``scan_out`` and shows no marker. A chain that skips a flop is one shorter than the report.
+
+Four-state reset
+----------------
+
+The bench (``tests/four_state/four_state_tb.sv``) holds ``test_mode`` and ``scan_en`` low and every input at a known
+value, with no PCS traffic and no AHB transfer. It runs in three phases:
+
+#. All four resets are asserted with the clocks stopped. This shows that the asynchronous reset alone brings every
+   control output to a known value.
+#. The clocks start at their own periods and phases, and run for 16 hclk cycles under reset.
+#. ``tx_rst_n``, ``rx_rst_n`` and ``pcs_rst_n`` are released at unrelated times and ``hresetn`` at a falling edge of
+   hclk. The bench then runs one frame and five rows (26,880 tx_clk cycles), so that B1, B2 and B3 computed over a
+   whole frame leave on the line.
+
+The judged outputs must be 0 or 1 in every sample of every phase. No settling time is allowed, because each of them
+comes from a register that the reset clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Output
+     - Sampled on
+     - Why it is judged
+   * - ``pcs_tx_ready``
+     - pcs_clk
+     - The PCS sends a word on every cycle where it sees ready
+   * - ``pcs_rx_valid``
+     - pcs_clk
+     - The PCS takes a word on every cycle where it sees valid, with no back-pressure
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - hclk
+     - The bus decides every transfer on them
+   * - ``scan_out[15:0]``
+     - tx_clk
+     - Leaves the block in functional mode too
+   * - ``line_tx_data[71:0]``
+     - tx_clk
+     - The serializer sends every word, and no valid qualifies it
+
+``pcs_rx_data`` and ``ahb_hrdata`` are data outputs. They mean something only while ``pcs_rx_valid`` is high or in the
+data phase of a read, so the bench counts their unknown samples in the log and does not judge them.
+
+Note that a control flop whose reset is missing is found only in the first phase. In the self-test, ``pcs_tx_ready``
+is unknown with the clocks stopped and becomes known at the first pcs_clk edge under reset.
+
+Last results
+------------
+
+The results below are from the netlist of the flow through detailed placement (62,929 cells, 14,327 scan flops,
+netlist sha256 ``2812cae49f10``), run with ``--threads 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Target
+     - Result
+     - Notes
+   * - ``scan-shift``
+     - PASS
+     - 16 chains, every length as reported, 3 s
+   * - ``scan-shift-selftest``
+     - PASS
+     - Chain 7 shows no marker and 2,339 mismatches, the other 15 pass
+   * - ``four-state``
+     - FAIL
+     - ``scan_out[3]`` and ``scan_out[5]`` unknown after release, 7 s
+   * - ``four-state-selftest``
+     - PASS
+     - ``pcs_tx_ready`` unknown with the clocks stopped
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 12 16 20 20
+
+   * - Chains
+     - Clock
+     - Report (flops)
+     - Measured
+   * - 0 to 4
+     - tx_clk
+     - 863 each
+     - 863 each
+   * - 5
+     - tx_clk
+     - 861
+     - 861
+   * - 6 to 11
+     - rx_clk
+     - 870 each
+     - 870 each
+   * - 12
+     - rx_clk
+     - 864
+     - 864
+   * - 13
+     - pcs_clk
+     - 873
+     - 873
+   * - 14, 15
+     - hclk
+     - 1,097 each
+     - 1,097 each
+
+In the four-state run every other judged output was known in every sample from the first phase on, and so were the
+two data outputs. Chains 3 and 5 end on ``u_tx_fifo.captured_data[62]`` and ``[127]``. These registers load the TX
+FIFO macros' read data on every tx_clk cycle once the reset is released, and since no word has been written the macro
+outputs are unknown (their power-up state on silicon). The synthesized netlist, in which ``scan_out`` is tied low,
+passes the same bench. The check will pass once every chain ends on a flop that the reset clears and that does not load
+from a macro, or once ``scan_out`` is gated by ``test_mode``.
+
+Not covered
+-----------
+
+Capture mode and the coverage of a test pattern set are not simulated. Both benches run without timing, so shift
+timing is left to the sign-off timing of the shift mode. The netlists after the clock tree and after routing are not
+part of these targets yet.

@@ -1,0 +1,73 @@
+# Scan shift and four-state checks
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_NETLIST := $(CHECK_DIR)/placed.v
+SCAN_CHAINS := $(BUILD)/scan_chains.tsv
+
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest checks checks-selftest
+
+checks: scan-shift four-state
+checks-selftest: scan-shift-selftest four-state-selftest
+
+# Run one netlist simulation into its log: $(call check_run,NAME,FILE_LIST,TOP,NETLIST,PLUSARGS)
+# The status goes through a file because the pipe into tee would hide it.
+define check_run
+	@$(if $(value simulate_netlist),true,echo "$(1): tools/tools.mk defines no simulate_netlist"; exit 1)
+	@mkdir -p $(CHECK_DIR) $(LOGS)
+	@echo "$(1): $(3) on $(4)"
+	@{ $(call simulate_netlist,$(2),$(3),$(4),$(5)); echo $$? > $(CHECK_DIR)/$(1).status; } 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+# Pass only on a zero exit and the bench's own PASS line: $(call check_pass,NAME,PREFIX)
+define check_pass
+	@test "$$(cat $(CHECK_DIR)/$(1).status)" = 0 && grep -q '^$(2): PASS' $(LOGS)/$(1).log \
+	    || { echo "$(1): FAIL"; exit 1; }
+endef
+
+# Pass only when the bench failed on the fault: $(call check_refused,NAME,PREFIX,PATTERN)
+define check_refused
+	@if test "$$(cat $(CHECK_DIR)/$(1).status)" != 0 && grep -q '$(2): FAIL' $(LOGS)/$(1).log \
+	    && grep -q '$(3)' $(LOGS)/$(1).log; then \
+	    echo "$(1): PASS, the faulty netlist was refused"; \
+	else \
+	    echo "$(1): FAIL, the faulty netlist was not refused"; exit 1; \
+	fi
+endef
+
+# Stitched lengths from the chain report, one plusarg a chain
+chain_lengths = $$(awk -F'\t' 'NR > 1 {count[$$1]++} END {for (chain in count) printf "+chain_length_%s=%d ", chain, count[chain]}' $(SCAN_CHAINS))
+
+# Netlist of the legal placement
+$(CHECK_NETLIST): $(BUILD)/placed.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR) $(LOGS)
+	NETLIST_STEP=placed NETLIST_FILE=$@ $(call layout,tests/scan/write_netlist.tcl) > $(LOGS)/netlist.log 2>&1 \
+	    || (tail -20 $(LOGS)/netlist.log; exit 1)
+
+# Shift through all 16 chains
+scan-shift: $(CHECK_NETLIST)
+	$(call check_run,scan-shift,tests/scan/scan_shift.f,scan_shift_tb,$(CHECK_NETLIST),$(chain_lengths))
+	$(call check_pass,scan-shift,scan shift)
+
+# Cut one chain in a copy, which must fail
+SCAN_CUT_CHAIN := 7
+SCAN_CUT_POSITION := 400
+
+$(CHECK_DIR)/placed_cut.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
+	python3 tests/cases/netlist_fault.py $< $@ --cut-scan $(SCAN_CHAINS) $(SCAN_CUT_CHAIN) $(SCAN_CUT_POSITION)
+
+scan-shift-selftest: $(CHECK_DIR)/placed_cut.v
+	$(call check_run,scan-shift-selftest,tests/scan/scan_shift.f,scan_shift_tb,$<,$(chain_lengths))
+	$(call check_refused,scan-shift-selftest,scan shift,^scan shift: *$(SCAN_CUT_CHAIN) .*FAIL$$)
+
+# Functional mode from X through the four resets
+four-state: $(CHECK_NETLIST)
+	$(call check_run,four-state,tests/four_state/four_state.f,four_state_tb,$(CHECK_NETLIST),)
+	$(call check_pass,four-state,four state)
+
+# Free the pcs_tx_ready flop from its reset in a copy, which must fail
+$(CHECK_DIR)/placed_free_reset.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
+	python3 tests/cases/netlist_fault.py $< $@ --free-reset pcs_tx_ready
+
+four-state-selftest: $(CHECK_DIR)/placed_free_reset.v
+	$(call check_run,four-state-selftest,tests/four_state/four_state.f,four_state_tb,$<,)
+	$(call check_refused,four-state-selftest,four state,clocks stopped: pcs_tx_ready unknown)
