@@ -29,24 +29,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "tx_clk", "period_ns": 7.233, "target_ns": 7.233},
-    {"port": "rx_clk", "period_ns": 7.2336, "target_ns": 7.2336},
-    {"port": "pcs_clk", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "hclk", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "tx_clk",
+      "period_ns": 7.233,
+      "target_ns": 7.233
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 7.2336,
+      "target_ns": 7.2336
+    },
+    {
+      "port": "pcs_clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "tx_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "tx_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "pcs_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pcs_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "galibier_wis_tb",
+    "files": [
+      "tb/wis_model_pkg.sv",
+      "tb/galibier_wis_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 120,
+    "plusargs": [
+      "+test=workload",
+      "+test=bip",
+      "+test=pointer",
+      "+test=resets",
+      "+test=slip",
+      "+test=transmit"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "model": "tb/wis_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/galibier_wis.func.sdc"]},
-  "goal": {"figure": "bench_rx_payload_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/galibier_wis.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_payload_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1163 @@
+// Galibier-WIS top-level testbench
+
+`timescale 1ns / 1ps
+
+module galibier_wis_tb;
+  import wis_model_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_TX_C2 = 12'h010;
+  localparam logic [11:0] REG_RX_C2_EXPECTED = 12'h014;
+  localparam logic [11:0] REG_INTEGRATION_SET = 12'h018;
+  localparam logic [11:0] REG_INTEGRATION_CLEAR = 12'h01C;
+  localparam logic [11:0] REG_TX_J0_TRACE = 12'h020;
+  localparam logic [11:0] REG_TX_J1_TRACE = 12'h030;
+  localparam logic [11:0] REG_RX_J0_EXPECTED = 12'h040;
+  localparam logic [11:0] REG_RX_J1_EXPECTED = 12'h050;
+  localparam logic [11:0] REG_RX_J0_ACCEPTED = 12'h060;
+  localparam logic [11:0] REG_RX_J1_ACCEPTED = 12'h070;
+  localparam logic [11:0] REG_RX_PATH = 12'h080;
+  localparam logic [11:0] REG_DEFECT_RAW = 12'h084;
+  localparam logic [11:0] REG_DEFECT_DECLARED = 12'h088;
+  localparam logic [11:0] REG_DEFECT_STICKY = 12'h08C;
+  localparam logic [11:0] REG_B1_ERRORS = 12'h0A0;
+  localparam logic [11:0] REG_B2_ERRORS = 12'h0A4;
+  localparam logic [11:0] REG_B3_ERRORS = 12'h0A8;
+  localparam logic [11:0] REG_REI_L = 12'h0AC;
+  localparam logic [11:0] REG_REI_P = 12'h0B0;
+  localparam logic [11:0] REG_POINTER_INCREMENTS = 12'h0B4;
+  localparam logic [11:0] REG_POINTER_DECREMENTS = 12'h0B8;
+  localparam logic [11:0] REG_NDF_EVENTS = 12'h0BC;
+  localparam logic [11:0] REG_OOF_EVENTS = 12'h0C0;
+  localparam logic [11:0] REG_TX_UNDERFLOWS = 12'h0C4;
+  localparam logic [11:0] REG_RX_OVERFLOWS = 12'h0C8;
+
+  // Defect bits
+  localparam int LOS = 0;
+  localparam int LOF = 1;
+  localparam int AIS_L = 2;
+  localparam int RDI_L = 3;
+  localparam int AIS_P = 4;
+  localparam int LOP_P = 5;
+  localparam int PLM_P = 6;
+  localparam int TIM_L = 7;
+  localparam int TIM_P = 8;
+  localparam int RDI_P = 9;
+  localparam int OOF = 10;
+  localparam int TX_INACTIVE = 11;
+
+  // Line input sources
+  localparam int LINE_LOOPBACK = 0;
+  localparam int LINE_GENERATOR = 1;
+  localparam int LINE_ZEROS = 2;
+  localparam int LINE_RANDOM = 3;
+
+  localparam real NOMINAL_MHZ = 138.24;
+
+  // Ports
+  logic tx_clk = 0;
+  logic rx_clk = 0;
+  logic pcs_clk = 0;
+  logic hclk = 0;
+  logic scan_clk = 0;
+  logic tx_rst_n = 0;
+  logic rx_rst_n = 0;
+  logic pcs_rst_n = 0;
+  logic hresetn = 0;
+  logic [131:0] pcs_tx_data = '0;
+  logic pcs_tx_valid = 0;
+  logic pcs_tx_ready;
+  logic [127:0] pcs_rx_data;
+  logic pcs_rx_valid;
+  logic [71:0] line_tx_data;
+  logic [71:0] line_rx_data = '0;
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  wire ahb_hready = ahb_hreadyout;
+
+  galibier_wis dut (
+    .pcs_clk(pcs_clk),
+    .pcs_rst_n(pcs_rst_n),
+    .pcs_tx_data(pcs_tx_data),
+    .pcs_tx_valid(pcs_tx_valid),
+    .pcs_tx_ready(pcs_tx_ready),
+    .pcs_rx_data(pcs_rx_data),
+    .pcs_rx_valid(pcs_rx_valid),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .line_tx_data(line_tx_data),
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_rst_n),
+    .line_rx_data(line_rx_data),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real tx_period = 7.233;
+  real rx_period = 7.2336;
+  real pcs_period = 12.8;
+  real hclk_period = 16.0;
+  real pcs_jitter = 0.0;
+  real watchdog_us = 6000.0;
+  bit clocks_configured;
+  bit rx_clock_enable = 1;
+  bit tx_clock_enable = 1;
+  bit pcs_clock_enable = 1;
+  int bench_errors;
+
+  // Models
+  wis_pcs_stream pcs_stream;
+  wis_tx_checker tx_checker;
+  wis_frame_generator generator;
+  wis_rx_model rx_model;
+  wis_rx_checker rx_checker;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30) $display("BENCH FAIL: %0t %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%9.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  function automatic real frame_ns();
+    return 17280.0 * rx_period;
+  endfunction
+
+  // Clocks
+  initial begin : tx_clock_source
+    real edge_time;
+    wait (clocks_configured);
+    #($urandom_range(0, 7000) / 1000.0);
+    edge_time = $realtime;
+    forever begin
+      if (!tx_clock_enable && !tx_clk) begin
+        wait (tx_clock_enable);
+        edge_time = $realtime;
+      end
+      edge_time += tx_period / 2.0;
+      #(edge_time - $realtime);
+      tx_clk = ~tx_clk;
+    end
+  end
+
+  initial begin : rx_clock_source
+    real edge_time;
+    wait (clocks_configured);
+    #($urandom_range(0, 7000) / 1000.0);
+    edge_time = $realtime;
+    forever begin
+      if (!rx_clock_enable && !rx_clk) begin
+        wait (rx_clock_enable);
+        edge_time = $realtime;
+      end
+      edge_time += rx_period / 2.0;
+      #(edge_time - $realtime);
+      rx_clk = ~rx_clk;
+    end
+  end
+
+  initial begin : pcs_clock_source
+    real edge_time;
+    real jitter;
+    int step;
+    wait (clocks_configured);
+    #($urandom_range(0, 12000) / 1000.0);
+    edge_time = $realtime;
+    forever begin
+      if (!pcs_clock_enable && !pcs_clk) begin
+        wait (pcs_clock_enable);
+        edge_time = $realtime;
+      end
+      edge_time += pcs_period / 2.0;
+      step = $urandom_range(0, 2000);
+      jitter = pcs_jitter * (step - 1000) / 1000.0;
+      #(edge_time + jitter - $realtime);
+      pcs_clk = ~pcs_clk;
+    end
+  end
+
+  initial begin : hclk_source
+    real edge_time;
+    wait (clocks_configured);
+    #($urandom_range(0, 15000) / 1000.0);
+    edge_time = $realtime;
+    forever begin
+      edge_time += hclk_period / 2.0;
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin : watchdog
+    wait (clocks_configured);
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog expired at %0t in %s", $realtime, test_name);
+    $finish;
+  end
+
+  // PCS transmit source
+  localparam int VALID_ALWAYS = 0;
+  localparam int VALID_RANDOM = 1;
+  localparam int VALID_OFF = 2;
+  int pcs_valid_mode = VALID_ALWAYS;
+  int pcs_valid_percent = 100;
+  bit pcs_transfer_pending;
+  int pcs_release_cycles;
+  bit pcs_in_reset = 1;
+  longint pcs_ready_low_cycles;
+  longint pcs_cycles;
+  logic [131:0] next_transfer;
+
+  function automatic logic [131:0] random_transfer();
+    logic [159:0] bits;
+    for (int i = 0; i < 5; i++) bits[32 * i +: 32] = $urandom;
+    return bits[131:0];
+  endfunction
+
+  always @(negedge pcs_clk) begin
+    pcs_cycles++;
+    if (pcs_transfer_pending) pcs_stream.push(pcs_tx_data, $realtime - pcs_period / 2.0);
+
+    // Check the ready rule across resets
+    if (!pcs_rst_n) begin
+      pcs_in_reset = 1;
+      pcs_release_cycles = 0;
+    end else if (pcs_in_reset) begin
+      pcs_release_cycles++;
+      if (pcs_release_cycles > 1) pcs_in_reset = 0;
+    end
+    if (pcs_in_reset && pcs_tx_ready === 1'b1) fail("pcs_tx_ready high while pcs_clk logic is in reset");
+    if (pcs_in_reset && pcs_rx_valid === 1'b1) fail("pcs_rx_valid high while pcs_clk logic is in reset");
+    if (!pcs_in_reset && $isunknown({pcs_tx_ready, pcs_rx_valid})) fail("pcs_tx_ready or pcs_rx_valid unknown");
+    if (pcs_tx_ready !== 1'b1) pcs_ready_low_cycles++;
+
+    // Offer the next transfer
+    if (pcs_transfer_pending) pcs_tx_data = random_transfer();
+    case (pcs_valid_mode)
+      VALID_ALWAYS: pcs_tx_valid = 1;
+      VALID_RANDOM: if (pcs_transfer_pending || !pcs_tx_valid) pcs_tx_valid = ($urandom_range(1, 100) <= pcs_valid_percent);
+      default: pcs_tx_valid = 0;
+    endcase
+    pcs_transfer_pending = pcs_tx_valid && (pcs_tx_ready === 1'b1) && pcs_rst_n;
+
+    // Received payload
+    if (pcs_rx_valid === 1'b1 && !pcs_in_reset) rx_checker.take(pcs_rx_data);
+  end
+
+  // Transmit line monitor and loopback queue
+  localparam int LOOP_DEPTH = 131072;
+  line_word_t loop_queue [LOOP_DEPTH];
+  longint loop_head;
+  longint loop_tail;
+
+  always @(negedge tx_clk) begin
+    line_word_t item;
+    tx_checker.minimum_latency = pcs_period + 2.0 * tx_period;
+    item = tx_checker.take(line_tx_data, $realtime);
+    if (loop_tail - loop_head < LOOP_DEPTH) begin
+      loop_queue[loop_tail % LOOP_DEPTH] = item;
+      loop_tail++;
+    end
+  end
+
+  // Line input stage
+  int line_mode = LINE_LOOPBACK;
+  int bit_offset;
+  int loop_prefill = 24;
+  bit loop_started;
+  logic [71:0] previous_line_word;
+  logic [71:0] inject_masks [int];
+  int inject_frames;
+  bit inject_now;
+
+  function automatic void add_flip(int row, int column, logic [7:0] bits);
+    int position;
+    int lane;
+    logic [71:0] mask;
+    position = row * ROW_WORDS + column / 9;
+    lane = column % 9;
+    mask = inject_masks.exists(position) ? inject_masks[position] : '0;
+    mask[71 - 8 * lane -: 8] |= bits;
+    inject_masks[position] = mask;
+  endfunction
+
+  always @(negedge rx_clk) begin
+    line_word_t item;
+    line_word_t looped;
+    bit have_loop;
+    logic [143:0] pair;
+    have_loop = 0;
+    if (line_mode != LINE_LOOPBACK) begin
+      loop_head = loop_tail;
+      loop_started = 0;
+    end
+    if (!loop_started && loop_tail - loop_head >= loop_prefill) loop_started = 1;
+    if (loop_started) begin
+      if (loop_tail == loop_head) begin
+        fail("loopback queue ran empty; the receive clock is faster than the transmit clock");
+        loop_started = 0;
+      end else begin
+        looped = loop_queue[loop_head % LOOP_DEPTH];
+        loop_head++;
+        have_loop = 1;
+      end
+    end
+    case (line_mode)
+      LINE_LOOPBACK: begin
+        if (have_loop) begin
+          item = looped;
+        end else begin
+          item.data = {$urandom, $urandom, 8'h5A};
+          item.row = -1;
+        end
+      end
+      LINE_GENERATOR: item = generator.next_word();
+      LINE_ZEROS: begin
+        item.data = '0;
+        item.row = -1;
+      end
+      default: begin
+        item.data = {$urandom, $urandom, 8'h3C};
+        item.row = -1;
+      end
+    endcase
+
+    // Inject bit errors into whole frames
+    if (item.row == 0 && item.word == 0) begin
+      inject_now = inject_frames > 0;
+      if (inject_frames > 0) inject_frames--;
+    end
+    if (item.row >= 0 && inject_now && inject_masks.exists(item.row * ROW_WORDS + item.word))
+      item.data ^= inject_masks[item.row * ROW_WORDS + item.word];
+    rx_model.take(item);
+
+    // Shift to the bit offset
+    pair = {previous_line_word, item.data};
+    previous_line_word = item.data;
+    line_rx_data = pair[143 - bit_offset -: 72];
+  end
+
+  // AHB-Lite master
+  realtime ahb_last_negedge = -1.0;
+
+  bit ahb_busy;
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, input bit at_reset_release = 0);
+    int waits;
+    while (ahb_busy) @(negedge hclk);
+    ahb_busy = 1;
+    if ($realtime != ahb_last_negedge) @(negedge hclk);
+    while (!at_reset_release && ahb_hreadyout !== 1'b1) @(negedge hclk);
+    if (at_reset_release) hresetn = 1;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    if (at_reset_release && ahb_hreadyout !== 1'b1) fail("R6: ahb_hreadyout low at the first hclk edge after hresetn release");
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    if (write) ahb_hwdata = write_data;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < 20) begin
+      waits++;
+      @(negedge hclk);
+    end
+    read_data = ahb_hrdata;
+    if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp not OKAY at address %h", address));
+    if (write && waits != 0) fail($sformatf("write to %h took %0d wait states", address, waits));
+    if (!write && waits != 1) fail($sformatf("read of %h took %0d wait states", address, waits));
+    ahb_last_negedge = $realtime;
+    ahb_busy = 0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1, address, data, unused);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(0, address, '0, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Poll a register until its masked value matches, and return the time taken
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input real timeout_frames, output real taken_frames, input string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_register(address, data);
+      if ((data & mask) === value) break;
+      if ($realtime - start > timeout_frames * frame_ns()) begin
+        fail($sformatf("%s: register %h stayed %h for %.1f frames", what, address, data, timeout_frames));
+        break;
+      end
+      #(frame_ns() / 32.0);
+    end
+    taken_frames = ($realtime - start) / frame_ns();
+  endtask
+
+  task automatic wait_frames(real count);
+    #(count * frame_ns());
+  endtask
+
+  task automatic wait_tx_frames(int count);
+    int target;
+    target = tx_checker.frames + count;
+    while (tx_checker.frames < target) #(100.0);
+  endtask
+
+  task automatic wait_payload_synced(real timeout_frames, input string what);
+    realtime start;
+    start = $realtime;
+    while (!rx_checker.synced) begin
+      #(frame_ns() / 16.0);
+      if ($realtime - start > timeout_frames * frame_ns()) begin
+        fail($sformatf("%s: no payload on pcs_rx_data after %.1f frames", what, timeout_frames));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the received payload to be found again after a restart
+  task automatic wait_payload_resumed(input int resyncs_before, input real timeout_frames, input string what);
+    realtime start;
+    start = $realtime;
+    while (rx_checker.resyncs <= resyncs_before) begin
+      #(frame_ns() / 16.0);
+      if ($realtime - start > timeout_frames * frame_ns()) begin
+        fail($sformatf("%s: payload did not resume within %.1f frames", what, timeout_frames));
+        return;
+      end
+    end
+  endtask
+
+
+  // Counter snapshots
+  longint base_b1;
+  longint base_b2;
+  longint base_b3;
+  longint base_rei_l;
+  longint base_rei_p;
+
+  task automatic clear_counters();
+    for (int address = REG_B1_ERRORS; address <= REG_RX_OVERFLOWS; address += 4) write_register(12'(address), 32'h0);
+    base_b1 = rx_model.b1_errors;
+    base_b2 = rx_model.b2_errors;
+    base_b3 = rx_model.b3_errors;
+    base_rei_l = rx_model.rei_l;
+    base_rei_p = rx_model.rei_p;
+  endtask
+
+  task automatic check_error_counters(input string what);
+    expect_register(REG_B1_ERRORS, 32'(rx_model.b1_errors - base_b1), {what, " B1_ERRORS"});
+    expect_register(REG_B2_ERRORS, 32'(rx_model.b2_errors - base_b2), {what, " B2_ERRORS"});
+    expect_register(REG_B3_ERRORS, 32'(rx_model.b3_errors - base_b3), {what, " B3_ERRORS"});
+    expect_register(REG_REI_L, 32'(rx_model.rei_l - base_rei_l), {what, " REI_L"});
+    expect_register(REG_REI_P, 32'(rx_model.rei_p - base_rei_p), {what, " REI_P"});
+  endtask
+
+  // Resets
+  task automatic reset_all();
+    tx_rst_n = 0;
+    rx_rst_n = 0;
+    pcs_rst_n = 0;
+    hresetn = 0;
+    #(200.0);
+    #($urandom_range(0, 7000) / 1000.0);
+    tx_rst_n = 1;
+    #($urandom_range(0, 7000) / 1000.0);
+    rx_rst_n = 1;
+    #($urandom_range(0, 12000) / 1000.0);
+    pcs_rst_n = 1;
+    @(negedge hclk);
+    hresetn = 1;
+    ahb_last_negedge = $realtime;
+    ahb_busy = 0;
+  endtask
+
+  // Figures from the checked frames
+  longint rx_measure_cycle;
+  longint rx_measure_end_cycle;
+
+  task automatic report_figures();
+    real tx_line;
+    real tx_payload;
+    real rx_line;
+    real rx_payload;
+    int rx_frames;
+    longint rx_cycles;
+    longint rx_payload_bits;
+    rx_checker.close_segment();
+    rx_frames = 0;
+    rx_cycles = 0;
+    rx_payload_bits = 0;
+    for (int k = 0; k + 1 < rx_model.frame_payload_start.size(); k++) begin
+      longint first;
+      longint last;
+      if (rx_model.frame_start_cycle[k] < rx_measure_cycle) continue;
+      if (rx_model.frame_start_cycle[k + 1] > rx_measure_end_cycle) continue;
+      if (rx_model.frame_start_cycle[k + 1] - rx_model.frame_start_cycle[k] != FRAME_WORDS) continue;
+      first = rx_model.frame_payload_start[k];
+      last = rx_model.frame_payload_start[k + 1];
+      foreach (rx_checker.segment_starts[s]) begin
+        if (rx_checker.segment_starts[s] <= first && last <= rx_checker.segment_ends[s]) begin
+          rx_frames++;
+          rx_cycles += FRAME_WORDS;
+          rx_payload_bits += 8 * (last - first);
+          break;
+        end
+      end
+    end
+    tx_line = tx_checker.measured_cycles == 0 ? 0.0 :
+      NOMINAL_MHZ * 72.0 * FRAME_WORDS * tx_checker.measured_frames / tx_checker.measured_cycles;
+    tx_payload = tx_checker.measured_cycles == 0 ? 0.0 :
+      NOMINAL_MHZ * tx_checker.measured_payload_bits / tx_checker.measured_cycles;
+    rx_line = rx_cycles == 0 ? 0.0 : NOMINAL_MHZ * 72.0 * FRAME_WORDS * rx_frames / rx_cycles;
+    rx_payload = rx_cycles == 0 ? 0.0 : NOMINAL_MHZ * rx_payload_bits / rx_cycles;
+    note($sformatf("checked %0d whole transmit frames and %0d whole receive frames", tx_checker.measured_frames, rx_frames));
+    if (tx_checker.measured_frames < 6) fail($sformatf("only %0d whole transmit frames checked", tx_checker.measured_frames));
+    if (rx_frames < 6) fail($sformatf("only %0d whole receive frames checked", rx_frames));
+    $display("FIGURE tx_line_mbps %.2f", tx_line);
+    $display("FIGURE rx_line_mbps %.2f", rx_line);
+    $display("FIGURE tx_payload_mbps %.2f", tx_payload);
+    $display("FIGURE rx_payload_mbps %.2f", rx_payload);
+  endtask
+
+  // Per-run settings
+  task automatic configure_run();
+    case (test_name)
+      "transmit": pcs_jitter = 1.6;
+      "bip": bit_offset = 36;
+      "pointer": bit_offset = 71;
+      "resets": bit_offset = 1;
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "bip": test_bip();
+      "pointer": test_pointer();
+      "resets": test_resets();
+      "slip": test_slip();
+      "transmit": test_transmit();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic int sum_m1(int first);
+    int total;
+    total = 0;
+    for (int i = first; i < tx_checker.frame_m1.size(); i++) total += tx_checker.frame_m1[i];
+    return total;
+  endfunction
+
+  function automatic int sum_rei_p(int first);
+    int total;
+    total = 0;
+    for (int i = first; i < tx_checker.frame_g1.size(); i++) total += tx_checker.frame_g1[i][7:4];
+    return total;
+  endfunction
+
+  function automatic logic [7:0] last_k2();
+    return tx_checker.frame_k2[tx_checker.frame_k2.size() - 1];
+  endfunction
+
+  function automatic logic [7:0] last_g1();
+    return tx_checker.frame_g1[tx_checker.frame_g1.size() - 1];
+  endfunction
+
+  int base_underflows;
+  int base_dropped;
+
+  // Wait past the first fresh receiver status, then for frame, and check the framing time
+  task automatic check_framing(input realtime released, input string what);
+    real taken;
+    while ($realtime - released < 1.1 * frame_ns()) #(frame_ns() / 16.0);
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 0, 2.5, taken, {what, ": in frame"});
+    taken = ($realtime - released) / frame_ns();
+    note($sformatf("%s: in frame at bit offset %0d, %.2f frames after the start", what, bit_offset, taken));
+    if (taken > 3.2) fail($sformatf("%s: framing took %.2f frames, more than two frames and a status", what, taken));
+  endtask
+
+  task automatic start_loopback(input string what, input bit wait_payload = 1);
+    realtime released;
+    line_mode = LINE_LOOPBACK;
+    pcs_valid_mode = VALID_ALWAYS;
+    reset_all();
+    released = $realtime;
+    note("resets released, loopback with pcs_tx_valid held high");
+    check_framing(released, what);
+    if (wait_payload) begin
+      wait_payload_synced(4, what);
+      note("payload arrives on pcs_rx_data");
+    end
+  endtask
+
+  // Sustained loopback with the figures, R1 and R3 under full load
+  task automatic test_workload();
+    logic [31:0] data;
+    start_loopback("workload");
+    clear_counters();
+    base_underflows = tx_checker.underflows;
+    base_dropped = rx_checker.dropped;
+    tx_checker.measuring = 1;
+    rx_measure_cycle = rx_model.cycles;
+    note("measuring whole frames");
+    wait_tx_frames(7);
+    tx_checker.measuring = 0;
+    #(4000.0);
+    rx_measure_end_cycle = rx_model.cycles;
+
+    // R1: the checker bounds the bits taken but not sent; ready must drop on the FIFO level
+    note($sformatf("peak held %0d bits, ready low in %0d of %0d pcs cycles", tx_checker.peak_occupancy,
+                   pcs_ready_low_cycles, pcs_cycles));
+    if (tx_checker.underflows != 0) fail("R3: transmit underflow with pcs_tx_valid held high");
+    if (tx_checker.starts != 1) fail($sformatf("payload started %0d times", tx_checker.starts));
+    expect_register(REG_TX_UNDERFLOWS, 0, "workload TX_UNDERFLOWS");
+    expect_register(REG_RX_OVERFLOWS, 0, "workload RX_OVERFLOWS");
+    check_error_counters("workload");
+    expect_register(REG_ID, 32'h5749_5301, "ID");
+    expect_register(REG_DEFECT_RAW, 32'h0, "workload DEFECT_RAW");
+    expect_register(REG_DEFECT_DECLARED, 32'h0, "workload DEFECT_DECLARED");
+    read_register(REG_RX_PATH, data);
+    if (data[25:16] != 10'd522 || data[7:0] != 8'h1A) fail($sformatf("RX_PATH %h, expected pointer 522 and C2 1A", data));
+    report_figures();
+  endtask
+
+  // BIP counts, REI with the pending sum, trace mismatch and the sticky bits
+  task automatic test_bip();
+    int first_m1;
+    int nonzero;
+    int full;
+    int total;
+    start_loopback("bip");
+    write_register(REG_INTEGRATION_SET, 2);
+    write_register(REG_INTEGRATION_CLEAR, 1);
+    clear_counters();
+    first_m1 = tx_checker.frame_m1.size();
+
+    // Three badly errored frames: 406 B2, 6 B1 and 3 B3 errors each
+    inject_masks.delete();
+    for (int column = 0; column < 192; column++) add_flip(5, column, 8'h03);
+    for (int column = 0; column < 16; column++) add_flip(6, column, 8'h04);
+    add_flip(6, 20, 8'h1C);
+    add_flip(5, 600, 8'hE0);
+    inject_frames = 3;
+    note("three frames with 406 B2 errors each");
+
+    // Trace mismatch while the errors travel
+    fork
+      begin
+        real taken;
+        logic [31:0] data;
+        write_register(REG_RX_J0_EXPECTED, 32'h8000_0000);
+        poll_register(REG_DEFECT_RAW, 1 << TIM_L, 1 << TIM_L, 1.6, taken, "TIM-L after RX_J0_EXPECTED changes");
+        check_declared(TIM_L, 1, 2.2, "TIM-L declared");
+        write_register(REG_DEFECT_STICKY, 1 << TIM_L);
+        read_register(REG_DEFECT_STICKY, data);
+        if (!data[TIM_L]) fail("DEFECT_STICKY TIM-L cleared by W1C while the defect is present");
+        write_register(REG_RX_J0_EXPECTED, 32'h0);
+        poll_register(REG_DEFECT_RAW, 1 << TIM_L, 0, 1.6, taken, "TIM-L clear");
+        check_declared(TIM_L, 0, 2.2, "TIM-L cleared");
+        write_register(REG_DEFECT_STICKY, 1 << TIM_L);
+        read_register(REG_DEFECT_STICKY, data);
+        if (data[TIM_L]) fail("DEFECT_STICKY TIM-L still set after W1C with the defect absent");
+        write_register(REG_RX_J1_EXPECTED + 12, 32'h0000_0041);
+        poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), 1 << TIM_P, 1.6, taken, "TIM-P");
+        write_register(REG_RX_J1_EXPECTED + 12, 32'h0);
+        poll_register(REG_DEFECT_RAW, 1 << TIM_P, 0, 1.6, taken, "TIM-P clear");
+      end
+      wait_frames(8.5);
+    join
+    check_error_counters("B2 burst");
+    nonzero = 0;
+    full = 0;
+    total = 0;
+    for (int i = first_m1; i < tx_checker.frame_m1.size(); i++) begin
+      if (tx_checker.frame_m1[i] != 0) nonzero++;
+      if (tx_checker.frame_m1[i] == 255) full++;
+      total += tx_checker.frame_m1[i];
+    end
+    note($sformatf("B1 %0d, B2 %0d, B3 %0d errors; M1 non-zero in %0d frames, 255 in %0d, total %0d; REI-P total %0d",
+                   rx_model.b1_errors - base_b1, rx_model.b2_errors - base_b2, rx_model.b3_errors - base_b3,
+                   nonzero, full, total, sum_rei_p(first_m1)));
+    if (rx_model.b2_errors - base_b2 != 1218) fail($sformatf("model counted %0d B2 errors, expected 1218", rx_model.b2_errors - base_b2));
+    if (full != 3) fail($sformatf("M1 was 255 in %0d frames for three badly errored frames", full));
+    if (nonzero > 5) fail($sformatf("M1 non-zero in %0d frames, more than two after the burst", nonzero));
+    if (total != 765) fail($sformatf("M1 total %0d after the burst, expected three capped counts (765)", total));
+    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 0) fail("M1 not back to zero after the burst");
+    if (sum_rei_p(first_m1) != rx_model.b3_errors - base_b3)
+      fail($sformatf("G1 REI-P sent %0d in total for %0d B3 errors", sum_rei_p(first_m1), rx_model.b3_errors - base_b3));
+  endtask
+
+  // Pointer interpreter and line defects with generated frames
+  task automatic check_declared(input int bit_number, input bit value, input real timeout, input string what);
+    real taken;
+    poll_register(REG_DEFECT_DECLARED, 1 << bit_number, 32'(value) << bit_number, timeout, taken, what);
+  endtask
+
+  task automatic expect_pointer(input int value, input string what);
+    logic [31:0] data;
+    read_register(REG_RX_PATH, data);
+    if (data[25:16] != 10'(value)) fail($sformatf("%s: pointer reads %0d, expected %0d", what, data[25:16], value));
+  endtask
+
+  task automatic test_pointer();
+    logic [31:0] data;
+    real taken;
+    longint words_before;
+    line_mode = LINE_GENERATOR;
+    pcs_valid_mode = VALID_ALWAYS;
+    generator.restart(1);
+    reset_all();
+    write_register(REG_INTEGRATION_SET, 2);
+    write_register(REG_INTEGRATION_CLEAR, 2);
+    note("generated frames with pointer 1, SPE from lane 3");
+    wait_payload_synced(8, "pointer");
+    clear_counters();
+
+    // RDI-L and a new C2 while the pointer settles
+    generator.k2 = 8'h06;
+    generator.c2 = 8'h33;
+    note("K2 = 06h, C2 = 33h");
+    wait_frames(1.0);
+    expect_pointer(1, "start");
+
+    // Increment to lane 6 once the pointer has been steady for three frames
+    wait_frames(2.0);
+    generator.request_increment = 1;
+    note("pointer increment");
+    poll_register(REG_DEFECT_RAW, 1 << RDI_L, 1 << RDI_L, 4.0, taken, "RDI-L");
+    taken = taken + 3.0;
+    note($sformatf("RDI-L raw %.2f frames after K2 = 06h", taken));
+    if (taken < 3.5) fail("RDI-L before five frames of K2 = 110");
+    check_declared(RDI_L, 1, 2.2, "RDI-L declared");
+    write_register(REG_DEFECT_STICKY, 1 << RDI_L);
+    read_register(REG_DEFECT_STICKY, data);
+    if (!data[RDI_L]) fail("DEFECT_STICKY RDI-L cleared by W1C while the defect is present");
+    poll_register(REG_RX_PATH, 32'hFF, 32'h33, 2.0, taken, "C2 33h accepted");
+    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 1 << PLM_P, 1.6, taken, "PLM-P");
+    expect_register(REG_POINTER_INCREMENTS, 1, "one increment");
+    expect_pointer(2, "after an increment");
+
+    // Decrement back to lane 3, with line AIS
+    generator.request_decrement = 1;
+    generator.k2 = 8'h07;
+    generator.c2 = 8'h1A;
+    note("pointer decrement, K2 = 07h, C2 = 1Ah");
+    poll_register(REG_DEFECT_RAW, (1 << AIS_L) | (1 << RDI_L), 1 << AIS_L, 7.0, taken, "AIS-L replacing RDI-L");
+    wait_tx_frames(2);
+    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has AIS-L");
+    expect_register(REG_POINTER_DECREMENTS, 1, "one decrement");
+    expect_pointer(1, "after a decrement");
+    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 0, 2.0, taken, "PLM-P clear after C2 returned to 1Ah");
+    check_error_counters("generated frames through justifications");
+    if (rx_checker.resyncs != 1) fail("payload lost its place during justifications");
+    generator.k2 = 8'h00;
+
+    // New data flag to lane 0
+    rx_checker.expect_restart(rx_model.payload.size());
+    generator.ndf_value = 0;
+    generator.request_ndf = 1;
+    wait_frames(1.6);
+    expect_register(REG_NDF_EVENTS, 1, "NDF");
+    expect_pointer(0, "after NDF");
+
+    // Path AIS, then invalid pointers into LOP; payload writing must stop
+    rx_checker.all_ones_allowed = 1;
+    generator.ais_path = 1;
+    poll_register(REG_DEFECT_RAW, 1 << AIS_P, 1 << AIS_P, 5.0, taken, "AIS-P");
+    note($sformatf("AIS-P %.2f frames after all-ones pointers, %0d all-ones words written before", taken,
+                   rx_checker.all_ones_words));
+    if (taken < 1.5) fail("AIS-P before three all-ones frames");
+    #(2000.0);
+    words_before = rx_checker.words;
+    wait_tx_frames(2);
+    if (!last_g1()[3]) fail("no RDI-P in G1 while the pointer is in AIS");
+    if (rx_checker.words != words_before) fail("payload still written with the pointer in AIS");
+    generator.ais_path = 0;
+    generator.invalid_pointer = 1;
+    poll_register(REG_DEFECT_RAW, 1 << LOP_P, 1 << LOP_P, 10.0, taken, "LOP-P");
+    note($sformatf("LOP-P %.2f frames after invalid pointers", taken));
+    if (taken < 6.5) fail("LOP-P before eight invalid pointers");
+    wait_tx_frames(2);
+    if (!last_g1()[3]) fail("no RDI-P in G1 while the pointer is in LOP");
+    if (rx_checker.words != words_before) fail("payload written with the pointer in AIS or LOP");
+  endtask
+
+  // Receive and AHB resets, stopped rx_clk (R5 receive side, R6, R7)
+  task automatic test_resets();
+    logic [31:0] data;
+    real taken;
+    realtime released;
+    int relocks_before;
+    int resyncs_before;
+    logic [7:0] g1;
+    start_loopback("resets");
+    inject_masks.delete();
+    for (int column = 0; column < 100; column++) add_flip(6, column, 8'h01);
+
+    // Receive reset shorter than a pcs_clk period, moving to bit offset 35
+    note("rx_rst_n pulse of 5 ns");
+    resyncs_before = rx_checker.resyncs;
+    rx_checker.expect_restart(rx_model.payload.size());
+    relocks_before = tx_checker.relocks;
+    rx_rst_n = 0;
+    bit_offset = 35;
+    #(5.0);
+    rx_rst_n = 1;
+    released = $realtime;
+
+    // AHB reset with a write in the first cycle after release (R6)
+    note("hresetn with a write in the first cycle after release");
+    write_register(REG_TX_C2, 32'h33);
+    write_register(REG_INTEGRATION_SET, 32'h7);
+    @(negedge hclk);
+    #(3.0);
+    hresetn = 0;
+    repeat (3) @(negedge hclk);
+    ahb_transfer(1, REG_INTEGRATION_CLEAR, 32'h0000_0123, data, 1);
+    expect_register(REG_INTEGRATION_CLEAR, 32'h0000_0123, "R6: write in the first cycle after hresetn");
+    expect_register(REG_INTEGRATION_SET, 32'h0000_4E20, "INTEGRATION_SET after hresetn");
+    expect_register(REG_TX_C2, 32'h0000_001A, "TX_C2 after hresetn");
+    check_framing(released, "after rx_rst_n");
+    wait_payload_resumed(resyncs_before, 4.5, "after rx_rst_n");
+    if (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h1A) fail("reset C2 not sent after hresetn");
+    if (tx_checker.relocks != relocks_before) fail("the transmitter restarted on rx_rst_n or hresetn");
+    resyncs_before = rx_checker.resyncs;
+
+    // Stop rx_clk with errors flowing (R7)
+    inject_frames = 1000;
+    wait_frames(1.0);
+    wait_tx_frames(3);
+    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 100)
+      fail($sformatf("M1 is %0d with 100 B2 errors in every frame", tx_checker.frame_m1[tx_checker.frame_m1.size() - 1]));
+    note("rx_clk stopped");
+    rx_clock_enable = 0;
+    poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 3.5, taken, "R7: LOS with rx_clk stopped");
+    note($sformatf("LOS %.2f frames after rx_clk stopped", taken));
+    if (taken < 0.95) fail("LOS before two frame times without receiver status");
+    wait_tx_frames(2);
+    g1 = last_g1();
+    if (last_k2() != 8'h06) fail("R7: no RDI-L in K2 with rx_clk stopped");
+    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 0) fail("R7: M1 not zero with rx_clk stopped");
+    if (g1[7:3] != 5'b00001) fail($sformatf("R7: G1 %h with rx_clk stopped, expected RDI-P and zero REI-P", g1));
+    if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place before rx_clk stopped");
+
+    // Restart it; the loopback queue keeps the line continuous, so the payload must continue
+    inject_frames = 0;
+    rx_clock_enable = 1;
+    note("rx_clk running again");
+    poll_register(REG_DEFECT_RAW, (1 << LOS) | (1 << OOF), 0, 4.0, taken, "LOS clear after rx_clk returns");
+    wait_tx_frames(2);
+    if (last_k2() != 8'h00) fail("RDI-L still sent after rx_clk returned");
+    if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place across the stopped rx_clk");
+  endtask
+
+  // Receive clock far off the transmit clock, so that frames slip (R8)
+  task automatic test_slip();
+    int first;
+    realtime released;
+    line_mode = LINE_GENERATOR;
+    pcs_valid_mode = VALID_ALWAYS;
+    generator.restart(522);
+    generator.m1 = 8'd7;
+    generator.g1 = 8'h20;
+    reset_all();
+    released = $realtime;
+    check_framing(released, "slip");
+    wait_payload_synced(4, "slip");
+    clear_counters();
+    base_dropped = rx_checker.dropped;
+    first = tx_checker.frame_m1.size();
+    inject_masks.delete();
+    for (int column = 0; column < 100; column++) add_flip(6, column, 8'h01);
+    add_flip(5, 700, 8'h07);
+    inject_frames = 1000;
+
+    // Slow, then fast receive clock
+    rx_period = tx_period * 1.25;
+    note("rx_clk 25% slow");
+    wait_frames(5);
+    rx_period = tx_period * 0.8;
+    note("rx_clk 25% fast");
+    wait_frames(7);
+    inject_frames = 0;
+    generator.m1 = 8'd0;
+    generator.g1 = 8'h00;
+    rx_period = 7.2336;
+
+    // Wait until the pending sums are sent: M1 and REI-P zero in two frames running
+    wait_frames(2);
+    for (int waited = 0; waited < 6; waited++) begin
+      wait_tx_frames(1);
+      if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] == 0 && tx_checker.frame_m1[tx_checker.frame_m1.size() - 2] == 0 &&
+          last_g1()[7:4] == 0 && tx_checker.frame_g1[tx_checker.frame_g1.size() - 2][7:4] == 0) break;
+    end
+    note($sformatf("far end saw REI-L %0d and REI-P %0d for %0d B2 and %0d B3 errors in %0d transmit frames",
+                   sum_m1(first), sum_rei_p(first), rx_model.b2_errors - base_b2, rx_model.b3_errors - base_b3,
+                   tx_checker.frame_m1.size() - first));
+    if (sum_m1(first) != rx_model.b2_errors - base_b2) fail("R8: far-end REI-L total differs from the B2 errors");
+    if (sum_rei_p(first) != rx_model.b3_errors - base_b3) begin
+      string listing;
+      listing = "";
+      for (int i = first; i < tx_checker.frame_g1.size(); i++) listing = {listing, $sformatf(" %0d", tx_checker.frame_g1[i][7:4])};
+      note({"G1 REI-P per transmit frame:", listing});
+      listing = "";
+      foreach (rx_model.frame_b3_errors[i]) listing = {listing, $sformatf(" %0d", rx_model.frame_b3_errors[i])};
+      note({"B3 errors per received frame:", listing});
+      fail("R8: far-end REI-P total differs from the B3 errors");
+    end
+    check_error_counters("slip");
+    expect_register(REG_RX_OVERFLOWS, 32'(rx_checker.dropped - base_dropped), "RX_OVERFLOWS against dropped words");
+    if (!rx_checker.synced || rx_checker.resyncs != 1) fail("payload lost its place during the slips");
+  endtask
+
+  bit transmit_done;
+
+  // Transmit FIFO stress, underflow restart, transmit and PCS resets and collisions, with receive LOS, OOF and LOF
+  task automatic test_transmit();
+    realtime released;
+    start_loopback("transmit", 0);
+    write_register(REG_INTEGRATION_SET, 2);
+    write_register(REG_INTEGRATION_CLEAR, 2);
+    clear_counters();
+    base_underflows = tx_checker.underflows;
+    fork
+      begin
+        transmit_thread();
+        transmit_done = 1;
+      end
+      receive_defect_thread();
+    join
+  endtask
+
+  task automatic receive_defect_thread();
+    real taken;
+    realtime oof_seen;
+    realtime zeros_start;
+    logic [31:0] data;
+
+    // LOS on zeros, then OOF and LOF on random data
+    line_mode = LINE_ZEROS;
+    zeros_start = $realtime;
+    poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 1.6, taken, "LOS on all-zero words");
+    check_declared(LOS, 1, 2.2, "LOS declared");
+    wait_tx_frames(2);
+    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has LOS");
+    line_mode = LINE_RANDOM;
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 1 << OOF, 6.0, taken, "OOF");
+    taken = ($realtime - zeros_start) / frame_ns();
+    note($sformatf("OOF %.2f frames after the frame was lost", taken));
+    if (taken < 2.9) fail("OOF before four errored frames");
+    if (taken > 5.3) fail("OOF later than four errored frames and a status");
+    oof_seen = $realtime;
+    while (!transmit_done) #(frame_ns() / 8.0);
+
+    // Stop tx_clk and pcs_clk while only the receiver matters, to shorten the run
+    tx_clock_enable = 0;
+    pcs_clock_enable = 0;
+    note("tx_clk and pcs_clk stopped for the LOF wait");
+    poll_register(REG_DEFECT_RAW, 1 << LOF, 1 << LOF, 26.0 - ($realtime - oof_seen) / frame_ns(), taken, "LOF");
+    taken = ($realtime - oof_seen) / frame_ns();
+    note($sformatf("LOF %.2f frames after OOF was seen", taken));
+    if (taken < 22.5) fail("LOF before 24 frames of OOF");
+    read_register(REG_DEFECT_RAW, data);
+    if (!data[LOS]) fail("LOS cleared without the framer going in frame");
+    tx_clock_enable = 1;
+    pcs_clock_enable = 1;
+    wait_tx_frames(2);
+    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has LOF");
+
+    // A receive reset clears LOF and LOS
+    rx_rst_n = 0;
+    #(30.0);
+    rx_rst_n = 1;
+    poll_register(REG_DEFECT_RAW, (1 << LOS) | (1 << LOF), 0, 2.5, taken, "LOS and LOF clear after rx_rst_n");
+  endtask
+
+  task automatic transmit_thread();
+    logic [31:0] data;
+    logic [31:0] previous;
+    realtime released;
+    real taken;
+    int underflows_before;
+    int relocks_before;
+    int reads;
+    longint seen;
+    int counted;
+    int clears;
+
+    // Forced underflows with reads of TX_UNDERFLOWS at its increments (R3, R4)
+    for (int pause = 0; pause < 3; pause++) begin
+      pcs_valid_mode = VALID_OFF;
+      #(8000.0 + 9000.0 * pause);
+      pcs_valid_mode = VALID_ALWAYS;
+      underflows_before = tx_checker.underflows;
+      previous = 0;
+      for (reads = 0; reads < 600; reads++) begin
+        read_register(REG_TX_UNDERFLOWS, data);
+        if (data < previous) fail($sformatf("TX_UNDERFLOWS went back from %0d to %0d", previous, data));
+        previous = data;
+      end
+      if (tx_checker.underflows != underflows_before) fail("R3: underflow again after a restart with valid held high");
+    end
+    if (tx_checker.underflows - base_underflows < 3) fail("PCS pauses caused no transmit underflows");
+    wait_frames(1.1);
+    note($sformatf("%0d underflows, %0d payload starts", tx_checker.underflows - base_underflows, tx_checker.starts));
+    expect_register(REG_TX_UNDERFLOWS, 32'(tx_checker.underflows - base_underflows), "R4: TX_UNDERFLOWS over AHB");
+
+    // Random valid on a jittered pcs_clk, with clears of TX_UNDERFLOWS at random phases
+    write_register(REG_TX_UNDERFLOWS, 0);
+    underflows_before = tx_checker.underflows;
+    pcs_valid_mode = VALID_RANDOM;
+    pcs_valid_percent = 90;
+    seen = 0;
+    clears = 0;
+    repeat (60) begin
+      read_register(REG_TX_UNDERFLOWS, data);
+      write_register(REG_TX_UNDERFLOWS, 0);
+      seen += data;
+      clears++;
+      repeat ($urandom_range(0, 150)) @(negedge hclk);
+    end
+    pcs_valid_mode = VALID_ALWAYS;
+    wait_frames(1.1);
+    read_register(REG_TX_UNDERFLOWS, data);
+    seen += data;
+    counted = tx_checker.underflows - underflows_before;
+    note($sformatf("%0d underflows with random valid, %0d read across %0d clears", counted, seen, clears));
+    if (seen > counted) fail("TX_UNDERFLOWS counted an underflow twice across clears");
+    if (counted - seen > clears) fail("TX_UNDERFLOWS lost more than the increments between a read and its clear");
+
+    // Configuration written during frames
+    for (int i = 0; i < 4; i++) begin
+      #($urandom_range(1000, 40000) * 1.0);
+      write_register(REG_TX_C2, 32'h40 + i);
+    end
+    wait_tx_frames(3);
+    if (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h43) fail("last TX_C2 write not sent");
+    foreach (tx_checker.frame_c2[i]) begin
+      if (!(tx_checker.frame_c2[i] inside {8'h1A, 8'h40, 8'h41, 8'h42, 8'h43}))
+        fail($sformatf("C2 %h sent, never written", tx_checker.frame_c2[i]));
+    end
+
+    // PCS reset shorter than a tx_clk period (R5)
+    note("pcs_rst_n pulse of 4 ns");
+    @(posedge pcs_clk);
+    #(3.0);
+    tx_checker.expect_stream_restart(pcs_stream.total_bits());
+    pcs_rst_n = 0;
+    #(4.0);
+    pcs_rst_n = 1;
+    wait_frames(1.2);
+    if (!tx_checker.stream_synced) fail("R5: transmit payload did not restart after pcs_rst_n");
+
+    // Transmit reset shorter than a pcs_clk period (R5)
+    note("tx_rst_n pulse of 3 ns");
+    tx_checker.expect_restart(pcs_stream.total_bits() - 264);
+    relocks_before = tx_checker.relocks;
+    tx_rst_n = 0;
+    #(3.0);
+    tx_rst_n = 1;
+    released = $realtime;
+    while (tx_checker.relocks <= relocks_before) @(negedge tx_clk);
+    taken = (tx_checker.relock_time - released) / tx_period - 21.0;
+    note($sformatf("transmit frame restarted %.1f cycles after the release", taken));
+    if (taken > 16.0) fail("transmit frame did not restart at row 0, word 0 after tx_rst_n");
+    wait_frames(1.2);
+    if (!tx_checker.stream_synced) fail("R5: transmit payload did not restart after tx_rst_n");
+
+    // Transmit reset held for two and a half frames
+    note("tx_rst_n held");
+    tx_checker.expect_restart(pcs_stream.total_bits() - 264);
+    tx_rst_n = 0;
+    poll_register(REG_DEFECT_RAW, 1 << TX_INACTIVE, 1 << TX_INACTIVE, 3.5, taken, "TX_INACTIVE with tx_rst_n held");
+    tx_rst_n = 1;
+    poll_register(REG_DEFECT_RAW, 1 << TX_INACTIVE, 0, 2.5, taken, "TX_INACTIVE clear");
+    wait_frames(1.2);
+    if (!tx_checker.stream_synced) fail("transmit payload did not restart after a long tx_rst_n");
+  endtask
+
+  // Run selection
+  initial begin
+    real period_argument;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_argument)) begin
+      if (period_argument > 7.1 && period_argument < 7.4) tx_period = period_argument;
+    end
+    void'($urandom(seed));
+    pcs_stream = new();
+    tx_checker = new(pcs_stream);
+    generator = new();
+    rx_model = new();
+    rx_checker = new(rx_model.payload);
+    build_scrambler();
+    configure_run();
+    clocks_configured = 1;
+    note($sformatf("seed %0d, tx %.4f ns, rx %.4f ns, pcs %.2f ns, hclk %.2f ns", seed, tx_period, rx_period, pcs_period, hclk_period));
+    run_test();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + tx_checker.errors + rx_checker.errors;
+    note($sformatf("transmit frames %0d, payload starts %0d, underflows %0d, received words %0d, resyncs %0d, dropped %0d",
+                   tx_checker.frames, tx_checker.starts, tx_checker.underflows, rx_checker.words, rx_checker.resyncs,
+                   rx_checker.dropped));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+endmodule
