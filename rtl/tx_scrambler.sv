@@ -24,6 +24,26 @@ module tx_scrambler (
     return masks[bit_index];
   endfunction
 
+  // Tabulate the masks of one word
+  function automatic logic [71:0][6:0] sequence_masks();
+    logic [71:0][6:0] masks;
+    for (int step = 0; step < 72; step++) begin
+      masks[step] = step_mask(step, 6);
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [6:0][6:0] advance_masks();
+    logic [6:0][6:0] masks;
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      masks[bit_index] = step_mask(72, bit_index);
+    end
+    return masks;
+  endfunction
+
+  localparam logic [71:0][6:0] SEQUENCE_MASKS = sequence_masks();
+  localparam logic [6:0][6:0]  ADVANCE_MASKS = advance_masks();
+
   logic [6:0]  state;
   logic [6:0]  word_state;
   logic [71:0] sequence_bits;
@@ -32,10 +52,10 @@ module tx_scrambler (
   // Spread the state over one word
   always_comb begin
     for (int step = 0; step < 72; step++) begin
-      sequence_bits[71-step] = ^(word_state & step_mask(step, 6));
+      sequence_bits[71-step] = ^(word_state & SEQUENCE_MASKS[step]);
     end
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      advanced_state[bit_index] = ^(word_state & step_mask(72, bit_index));
+      advanced_state[bit_index] = ^(word_state & ADVANCE_MASKS[bit_index]);
     end
   end
 
