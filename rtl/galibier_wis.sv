@@ -1,7 +1,7 @@
 // Galibier-WIS top
 
 module galibier_wis #(
-  parameter int FRAMER_OFFSETS = 72
+  parameter int FRAMER_OFFSETS = 36
 ) (
   // PCS side
   input  logic         pcs_clk,

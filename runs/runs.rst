@@ -18,4 +18,4 @@ Run   Stage          WNS tx / rx / pcs / hclk  TNS (ns)    Hold   Overflow    DR
       placement      3.812                                                                           (53%)
 ====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
 
-Records: ``run-01-first-placement.rst``, ``run-02-balanced-chains.rst``, ``run-03-early-sign-off.rst``.
+
