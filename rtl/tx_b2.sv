@@ -27,13 +27,21 @@ module tx_b2 (
   logic [QUARTERS-1:0][71:0]              quarter_word;
   logic [QUARTERS-1:0][QUARTER_SLOTS-1:0] quarter_strobe;
   logic [QUARTERS-1:0]                    quarter_last;
-  logic [QUARTERS-1:0]                    result_clock;
+  logic                                   result_clock;
   logic [QUARTERS-1:0][383:0]             accumulator;
   logic [QUARTERS-1:0][383:0]             contribution;
   logic [QUARTERS-1:0][383:0]             frame_sum;
   logic [QUARTERS-1:0][383:0]             result;
   logic [1535:0] result_bytes;
   logic [INSERT_WORDS*72-1:0] padded_result;
+
+  // Gate the result clock to the last word of a frame, from the first quarter's copy because every copy holds the same value
+  wis_clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (quarter_last[0]),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
 
   // Register the word and its strobes once per quarter
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
@@ -50,14 +58,6 @@ module tx_b2 (
         end
       end
     end
-
-    // Gate the result clock to the last word of a frame
-    wis_clock_gate u_result_gate (
-      .clock       (clock),
-      .enable      (quarter_last[quarter]),
-      .test_enable (scan_en),
-      .gated_clock (result_clock[quarter])
-    );
 
     // Pick each byte's lane from the strobes
     for (genvar offset = 0; offset < QUARTER_BYTES; offset++) begin : g_byte
@@ -84,7 +84,7 @@ module tx_b2 (
     end
 
     // Load the result once per frame
-    always_ff @(posedge result_clock[quarter] or negedge reset_n) begin
+    always_ff @(posedge result_clock or negedge reset_n) begin
       if (!reset_n) begin
         result[quarter] <= '0;
       end else begin

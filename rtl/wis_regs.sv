@@ -138,23 +138,27 @@ module wis_regs (
   assign trace_offset[2] = RX_J0_EXPECTED_OFFSET;
   assign trace_offset[3] = RX_J1_EXPECTED_OFFSET;
 
-  // Gate each 32-bit word, byte 0 in the top bits of the first word
+  logic [4*WRITTEN_TRACES-1:0] trace_word_write;
+  logic                        trace_clock;
+
+  // Gate all trace words together, byte 0 in the top bits of the first word
+  wis_clock_gate u_trace_gate (
+    .clock       (hclk),
+    .enable      (in_reset | (|trace_word_write)),
+    .test_enable (scan_en),
+    .gated_clock (trace_clock)
+  );
+
   for (genvar trace = 0; trace < WRITTEN_TRACES; trace++) begin : g_written_trace
     for (genvar word = 0; word < 4; word++) begin : g_word
-      logic        word_clock;
       logic [31:0] word_value;
 
-      wis_clock_gate u_gate (
-        .clock       (hclk),
-        .enable      (in_reset | (write_enable & (byte_address == trace_offset[trace] + 12'(4 * word)))),
-        .test_enable (scan_en),
-        .gated_clock (word_clock)
-      );
+      assign trace_word_write[4 * trace + word] = write_enable & (byte_address == trace_offset[trace] + 12'(4 * word));
 
-      always_ff @(posedge word_clock or negedge hclk_rst_n) begin
+      always_ff @(posedge trace_clock or negedge hclk_rst_n) begin
         if (!hclk_rst_n) begin
           word_value <= '0;
-        end else begin
+        end else if (trace_word_write[4 * trace + word]) begin
           word_value <= write_data;
         end
       end
@@ -242,22 +246,23 @@ module wis_regs (
       end
     end
 
-    // Store the byte in the candidate message, one gate a byte
-    for (genvar index = 0; index < 16; index++) begin : g_candidate_byte
-      logic       candidate_clock;
-      logic [7:0] candidate_value;
+    // Store the byte in the candidate message, one gate for the whole message
+    logic candidate_clock;
 
-      wis_clock_gate u_gate (
-        .clock       (hclk),
-        .enable      (in_reset | (trace_byte_valid[trace] & in_message & (byte_index == 4'(index)))),
-        .test_enable (scan_en),
-        .gated_clock (candidate_clock)
-      );
+    wis_clock_gate u_candidate_gate (
+      .clock       (hclk),
+      .enable      (in_reset | (trace_byte_valid[trace] & in_message)),
+      .test_enable (scan_en),
+      .gated_clock (candidate_clock)
+    );
+
+    for (genvar index = 0; index < 16; index++) begin : g_candidate_byte
+      logic [7:0] candidate_value;
 
       always_ff @(posedge candidate_clock or negedge hclk_rst_n) begin
         if (!hclk_rst_n) begin
           candidate_value <= '0;
-        end else begin
+        end else if (byte_index == 4'(index)) begin
           candidate_value <= trace_byte[trace];
         end
       end
@@ -466,22 +471,26 @@ module wis_regs (
   assign increment[TX_UNDERFLOWS_COUNTER] = tx_status_valid ? {8'd0, tx_status_underflows} : 16'd0;
   assign increment[10] = rx_status_valid ? rx_status_overflows : 16'd0;
 
+  // Gate all counters together, since a counter without a clear or an increment keeps its count anyway
+  logic [COUNTERS-1:0] counter_active;
+  logic                counter_clock;
+
+  wis_clock_gate u_counter_gate (
+    .clock       (hclk),
+    .enable      (in_reset | (|counter_active)),
+    .test_enable (scan_en),
+    .gated_clock (counter_clock)
+  );
+
   // Saturating counters, cleared by any write, keeping an increment at the clearing edge
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        clear;
     logic [32:0] sum;
-    logic        counter_clock;
     logic [31:0] count;
 
     assign clear = write_enable & (byte_address == COUNTER_OFFSET + 12'(4 * index));
     assign sum = {1'b0, count} + {17'd0, increment[index]};
-
-    wis_clock_gate u_gate (
-      .clock       (hclk),
-      .enable      (in_reset | clear | (increment[index] != 16'd0)),
-      .test_enable (scan_en),
-      .gated_clock (counter_clock)
-    );
+    assign counter_active[index] = clear | (increment[index] != 16'd0);
 
     always_ff @(posedge counter_clock or negedge hclk_rst_n) begin
       if (!hclk_rst_n) begin
