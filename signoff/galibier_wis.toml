@@ -4,10 +4,13 @@ include = "signoff/galibier_wis.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/galibier_wis/synth/galibier_wis.v"
-def = "build/galibier_wis/final.def"
-gds = "build/galibier_wis/final.gds"
+def = "build/galibier_wis/$layout.def"
+gds = "build/galibier_wis/$layout.gds"
 
 # Modes
 [[mode]]
@@ -53,3 +56,70 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, so the chains exist only in the layout"
+
+# Unused bus signals
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers ERROR, so HRESP is OKAY at all times"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a 32-bit word access, and SEQ and NONSEQ transfers are treated alike"
+
+# Crossings between the functional clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_acknowledge", "u_cdc.config_request", "u_cdc.report_acknowledge", "u_cdc.report_request",
+        "u_cdc.status_acknowledge", "u_cdc.status_request", "u_cdc.transmit_acknowledge", "u_cdc.transmit_request"]
+reason = "four-phase request and acknowledge levels of the status, report and configuration handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, which change one bit at a time and take three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.read_acknowledge", "u_tx_fifo.read_flushing", "u_tx_fifo.write_acknowledge", "u_tx_fifo.write_flushing",
+        "u_rx_fifo.read_acknowledge", "u_rx_fifo.read_flushing", "u_rx_fifo.write_acknowledge", "u_rx_fifo.write_flushing"]
+reason = "FIFO flush flags and their acknowledges, levels held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_held_c2", "u_cdc.config_held_j0_trace", "u_cdc.config_held_j1_trace"]
+reason = "configuration held at hclk until the acknowledge returns, taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_held", "u_cdc.g_status_count[*].held", "u_cdc.underflow_held"]
+reason = "per-frame status held at the sender until the acknowledge returns, taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.report_b2_held", "u_cdc.report_b3_held", "u_cdc.report_rdi_l_held", "u_cdc.report_rdi_p_held"]
+reason = "per-frame REI counts and RDI requests held at rx_clk until the acknowledge returns, taken on the synchronised request"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.stage"]
+modes = ["func"]
+reason = "asserted at once and released through the tx_clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage"]
+modes = ["func"]
+reason = "asserted at once and released through the rx_clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcs_rst_n"]
+to = ["u_pcs_reset_sync.stage"]
+modes = ["func"]
+reason = "asserted at once and released through the pcs_clk reset synchroniser"
