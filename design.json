@@ -86,13 +86,11 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 120,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=bip",
-      "+test=pointer",
+      "+test=receive",
       "+test=resets",
-      "+test=slip",
       "+test=transmit"
     ]
   },

@@ -20,13 +20,15 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
        Gb/s out. The TX FIFO filled 78.9 us after start and entries were overwritten.
      - Serious
      - Ready also drops when the write-side level reaches 248, which is 256 less the 8 words in flight.
-     - Planned: ``test=workload`` and ``test=fifo_stress``, with the assertion that no write lands on an unread entry
+     - Planned: ``test=workload`` and ``test=transmit``, with valid held high and the bound on bits taken but not
+       yet sent
    * - R2
      - The Gray write pointer advanced two pcs_clk stages before the macro's write edge. At slow, B_CLK read an entry
        3.2 ns before A_CLK wrote it.
      - Serious
      - Each FIFO publishes its write pointer from the stage that writes the macro, after the write edge.
-     - Planned: ``test=fifo_stress`` with random clock phases and the read-after-write assertion
+     - Planned: ``test=transmit`` on a jittered pcs_clk, and in every run the check that no payload byte leaves
+       before its transfer could have been written and synchronised
    * - R3
      - Payload resumed on the first word after the FIFO ran empty. Because drain (1.2442 B/ns) and supply
        (1.25 B/ns) are almost equal within a row, fill bytes were spliced into the 66b stream in 200 of 208 start
@@ -34,19 +36,20 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
      - Minor
      - Payload starts and restarts only at word 71 of a row with at least 16 words in the FIFO. Underflow is counted
        only after a start.
-     - Planned: ``test=underflow``, every payload byte checked
+     - Planned: ``test=transmit``, every payload byte checked, and ``test=workload`` without underflows
    * - R4
      - The underflow count lives on tx_clk and no crossing took it to hclk, so no register could show it.
      - Minor
      - A per-frame status handshake from tx_clk to hclk.
-     - Planned: ``test=underflow``, ``TX_UNDERFLOWS`` read back
+     - Planned: ``test=transmit``, ``TX_UNDERFLOWS`` read back and cleared at random phases
    * - R5
      - A 5 ns tx_rst_n pulse with write pointer 300 and read pointer 50 reset the reader at once while the writer saw
        the flush much later or never. The reader ran ahead over stale words.
      - Serious
      - A flushing flag on each side, set by its reset and cleared only by the other side's synchronised acknowledge.
        Reader empty, writer full and pointer copies at zero while it is set.
-     - Planned: ``test=resets``, pulses shorter than the other clock's period on each side, data checked after
+     - Planned: ``test=transmit`` and ``test=resets``, pulses shorter than the other clock's period on each side,
+       data checked after
    * - R6
      - With a resynchronised hresetn, an AHB write in the first hclk cycle after release completed with OKAY but
        was dropped.
@@ -58,14 +61,14 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
      - Serious
      - The hclk side raises LOS after two frame times without receiver status. The transmitter sends RDI-L and zero
        REI after two of its frames without an update.
-     - Planned: ``test=rx_clock_stop``
+     - Planned: ``test=resets``, LOS, K2 and M1 with rx_clk stopped
    * - R8
      - At +20 ppm the receiver gains a frame every 6.25 s. Two counts arrived before one insertion and one was lost,
        so the far end's REI-L total drifted by 100 per slip at 100 errors a frame.
      - Serious
      - The transmitter keeps a pending sum. Each count is added, each insertion sends the sum capped at the field's
        maximum and subtracts what it sent.
-     - Planned: ``test=rx_slip``, far-end REI totals
+     - Planned: ``test=receive``, far-end REI totals with rx_clk 40% slow and 30% fast
    * - R9
      - scan_clk entered on the west edge and travelled about 2.2 mm to the tree roots. Registers at 2.5 ns in func
        reached about 2.9 ns in shift against the 2.7 ns limit, and skew exceeded 0.6 ns.
@@ -91,13 +94,13 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
        382 or more in every clean frame. Loopback against the design itself hides this.
      - Serious
      - B2 excludes columns 0 to 575 of rows 0 to 2 and is taken before scrambling.
-     - Planned: ``test=parity``, a frame whose B2 the testbench computes on its own
+     - Planned: ``test=receive``, generated frames whose B2 the testbench computes on its own
    * - S2
      - The pending REI-L sum had no bound. 600 errors a frame for 8,000 frames left 2.76 M pending, so M1 sent 255
        for 1.35 s after the line recovered, and a 16-bit sum wrapped.
      - Serious
      - Each arriving count is capped at the field's maximum and the pending sum saturates at twice that maximum.
-     - Planned: ``test=parity``, several frames above 255 B2 errors followed by clean frames
+     - Planned: ``test=receive``, three frames of 406 B2 errors followed by clean frames
    * - S3
      - Scan capture was never timed, since func treats the domains as asynchronous and shift holds scan_en at 1. A
        tx_clk flop at 1.9 ns feeding a pcs_clk synchroniser at 2.7 ns through a 0.5 ns path fails hold in capture.

@@ -475,12 +475,12 @@ A defect is declared after its raw condition has been present in ``INTEGRATION_S
 Transmit configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake that repeats whenever no
-transfer is under way, so the transmitter always holds a copy that is at most a few hundred nanoseconds old. The
-transmitter applies a new copy only at its next frame start, so a write takes effect from a later frame and never
-within a frame. A trace change can send one message that mixes old and new bytes, which the far end's acceptance rule
-ignores. After ``tx_rst_n`` the transmitter starts from the reset values and takes the current copy before its first
-J0, J1 or C2 byte. After ``hresetn`` the reset values are sent in the same way.
+``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake that repeats without a
+pause. Each transfer carries the values that stood when it started, and the transmitter takes it at its next frame
+start, after which the next transfer starts. A write therefore goes out from the first or the second frame start after
+it, and never changes a frame in progress. A trace change can send one message that mixes old and new bytes, which the
+far end's acceptance rule ignores. After ``tx_rst_n`` the transmitter starts from the reset values and takes the
+current copy before its first J0, J1 or C2 byte. After ``hresetn`` the reset values are sent in the same way.
 
 Resets
 ------
@@ -535,7 +535,7 @@ Requests that meet
    * - W1C write to ``DEFECT_STICKY`` while the raw defect is present
      - The bit stays set.
    * - Write of ``TX_C2`` or a trace during a frame
-     - Takes effect from a later frame, never within a frame.
+     - Takes effect from the first or second frame start after the write, never within a frame.
    * - Write of an expected value during a frame
      - Compared from the next receiver status on.
    * - FIFO read of an entry at the edge where it is written

@@ -128,11 +128,12 @@ module galibier_wis_tb;
   real pcs_period = 12.8;
   real hclk_period = 16.0;
   real pcs_jitter = 0.0;
-  real watchdog_us = 6000.0;
+  real watchdog_us = 5000.0;
   bit clocks_configured;
   bit rx_clock_enable = 1;
   bit tx_clock_enable = 1;
   bit pcs_clock_enable = 1;
+  bit hclk_enable = 1;
   int bench_errors;
 
   // Models
@@ -214,6 +215,10 @@ module galibier_wis_tb;
     #($urandom_range(0, 15000) / 1000.0);
     edge_time = $realtime;
     forever begin
+      if (!hclk_enable && !hclk) begin
+        wait (hclk_enable);
+        edge_time = $realtime;
+      end
       edge_time += hclk_period / 2.0;
       #(edge_time - $realtime);
       hclk = ~hclk;
@@ -236,6 +241,7 @@ module galibier_wis_tb;
   bit pcs_transfer_pending;
   int pcs_release_cycles;
   bit pcs_in_reset = 1;
+  bit receive_payload_checked = 1;
   longint pcs_ready_low_cycles;
   longint pcs_cycles;
   logic [131:0] next_transfer;
@@ -273,7 +279,7 @@ module galibier_wis_tb;
     pcs_transfer_pending = pcs_tx_valid && (pcs_tx_ready === 1'b1) && pcs_rst_n;
 
     // Received payload
-    if (pcs_rx_valid === 1'b1 && !pcs_in_reset) rx_checker.take(pcs_rx_data);
+    if (pcs_rx_valid === 1'b1 && !pcs_in_reset && receive_payload_checked) rx_checker.take(pcs_rx_data);
   end
 
   // Transmit line monitor and loopback queue
@@ -522,6 +528,42 @@ module galibier_wis_tb;
   longint rx_measure_cycle;
   longint rx_measure_end_cycle;
 
+  // Count whole receive frames whose payload lies inside one checked segment
+  function automatic int whole_receive_frames(input bit include_open, output longint cycles, output longint payload_bits);
+    int count;
+    longint first;
+    longint last;
+    longint open_start;
+    longint open_end;
+    count = 0;
+    cycles = 0;
+    payload_bits = 0;
+    open_start = rx_checker.segment_start;
+    open_end = rx_checker.position;
+    for (int k = 0; k + 1 < rx_model.frame_payload_start.size(); k++) begin
+      if (rx_model.frame_start_cycle[k] < rx_measure_cycle) continue;
+      if (rx_model.frame_start_cycle[k + 1] > rx_measure_end_cycle) continue;
+      if (rx_model.frame_start_cycle[k + 1] - rx_model.frame_start_cycle[k] != FRAME_WORDS) continue;
+      first = rx_model.frame_payload_start[k];
+      last = rx_model.frame_payload_start[k + 1];
+      if (include_open && rx_checker.synced && open_start <= first && last <= open_end) begin
+        count++;
+        cycles += FRAME_WORDS;
+        payload_bits += 8 * (last - first);
+        continue;
+      end
+      foreach (rx_checker.segment_starts[s]) begin
+        if (rx_checker.segment_starts[s] <= first && last <= rx_checker.segment_ends[s]) begin
+          count++;
+          cycles += FRAME_WORDS;
+          payload_bits += 8 * (last - first);
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   task automatic report_figures();
     real tx_line;
     real tx_payload;
@@ -531,26 +573,7 @@ module galibier_wis_tb;
     longint rx_cycles;
     longint rx_payload_bits;
     rx_checker.close_segment();
-    rx_frames = 0;
-    rx_cycles = 0;
-    rx_payload_bits = 0;
-    for (int k = 0; k + 1 < rx_model.frame_payload_start.size(); k++) begin
-      longint first;
-      longint last;
-      if (rx_model.frame_start_cycle[k] < rx_measure_cycle) continue;
-      if (rx_model.frame_start_cycle[k + 1] > rx_measure_end_cycle) continue;
-      if (rx_model.frame_start_cycle[k + 1] - rx_model.frame_start_cycle[k] != FRAME_WORDS) continue;
-      first = rx_model.frame_payload_start[k];
-      last = rx_model.frame_payload_start[k + 1];
-      foreach (rx_checker.segment_starts[s]) begin
-        if (rx_checker.segment_starts[s] <= first && last <= rx_checker.segment_ends[s]) begin
-          rx_frames++;
-          rx_cycles += FRAME_WORDS;
-          rx_payload_bits += 8 * (last - first);
-          break;
-        end
-      end
-    end
+    rx_frames = whole_receive_frames(0, rx_cycles, rx_payload_bits);
     tx_line = tx_checker.measured_cycles == 0 ? 0.0 :
       NOMINAL_MHZ * 72.0 * FRAME_WORDS * tx_checker.measured_frames / tx_checker.measured_cycles;
     tx_payload = tx_checker.measured_cycles == 0 ? 0.0 :
@@ -569,10 +592,17 @@ module galibier_wis_tb;
   // Per-run settings
   task automatic configure_run();
     case (test_name)
-      "transmit": pcs_jitter = 1.6;
-      "bip": bit_offset = 36;
-      "pointer": bit_offset = 71;
-      "resets": bit_offset = 1;
+      "workload": bit_offset = 40;
+      "transmit": begin
+        pcs_jitter = 1.6;
+        bit_offset = 50;
+        watchdog_us = 6000.0;
+      end
+      "receive": begin
+        bit_offset = 58;
+        watchdog_us = 9000.0;
+      end
+      "resets": bit_offset = 45;
       default: ;
     endcase
   endtask
@@ -580,10 +610,8 @@ module galibier_wis_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "bip": test_bip();
-      "pointer": test_pointer();
+      "receive": test_receive();
       "resets": test_resets();
-      "slip": test_slip();
       "transmit": test_transmit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -607,6 +635,10 @@ module galibier_wis_tb;
     return tx_checker.frame_k2[tx_checker.frame_k2.size() - 1];
   endfunction
 
+  function automatic logic [7:0] last_m1();
+    return tx_checker.frame_m1[tx_checker.frame_m1.size() - 1];
+  endfunction
+
   function automatic logic [7:0] last_g1();
     return tx_checker.frame_g1[tx_checker.frame_g1.size() - 1];
   endfunction
@@ -614,14 +646,51 @@ module galibier_wis_tb;
   int base_underflows;
   int base_dropped;
 
+  // Framing takes up to three frames when FRAMER_OFFSETS is 36, and DEFECT_RAW shows it at the next receiver status
+  localparam real FRAMING_FRAMES = 3.0;
+
   // Wait past the first fresh receiver status, then for frame, and check the framing time
   task automatic check_framing(input realtime released, input string what);
     real taken;
     while ($realtime - released < 1.1 * frame_ns()) #(frame_ns() / 16.0);
-    poll_register(REG_DEFECT_RAW, 1 << OOF, 0, 2.5, taken, {what, ": in frame"});
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 0, FRAMING_FRAMES + 0.1, taken, {what, ": in frame"});
     taken = ($realtime - released) / frame_ns();
     note($sformatf("%s: in frame at bit offset %0d, %.2f frames after the start", what, bit_offset, taken));
-    if (taken > 3.2) fail($sformatf("%s: framing took %.2f frames, more than two frames and a status", what, taken));
+    if (taken > FRAMING_FRAMES + 1.2)
+      fail($sformatf("%s: framing took %.2f frames, more than %.0f frames and a status", what, taken, FRAMING_FRAMES));
+  endtask
+
+  // Stop and start clocks
+  task automatic stop_transmit_clock();
+    tx_clock_enable = 0;
+    @(negedge tx_clk);
+  endtask
+
+  task automatic start_transmit_clock();
+    tx_clock_enable = 1;
+    @(posedge tx_clk);
+  endtask
+
+  task automatic stop_pcs_clock();
+    pcs_clock_enable = 0;
+    @(negedge pcs_clk);
+  endtask
+
+  task automatic start_pcs_clock();
+    pcs_clock_enable = 1;
+    @(posedge pcs_clk);
+  endtask
+
+  // Sample the transmitted K2, M1 and G1
+  task automatic sample_transmitter(input int frames, output logic [7:0] k2, output logic [7:0] m1, output logic [7:0] g1);
+    bit was_stopped;
+    was_stopped = !tx_clock_enable;
+    if (was_stopped) start_transmit_clock();
+    wait_tx_frames(frames);
+    k2 = last_k2();
+    m1 = last_m1();
+    g1 = last_g1();
+    if (was_stopped) stop_transmit_clock();
   endtask
 
   task automatic start_loopback(input string what, input bit wait_payload = 1);
@@ -638,19 +707,48 @@ module galibier_wis_tb;
     end
   endtask
 
+  // Start generated frames after a reset
+  task automatic start_generator(input int start_pointer, output realtime released);
+    line_mode = LINE_RANDOM;
+    reset_all();
+    released = $realtime;
+    @(negedge rx_clk);
+    generator.restart(start_pointer);
+    line_mode = LINE_GENERATOR;
+  endtask
+
+  // Open with NDF in frames 0 and 1, so that a receiver in frame by frame 1 takes the pointer at once
+  task automatic start_generator_ndf(input int start_pointer, output realtime released);
+    generator.opening_ndf_frames = 2;
+    start_generator(start_pointer, released);
+  endtask
+
   // Sustained loopback with the figures, R1 and R3 under full load
   task automatic test_workload();
     logic [31:0] data;
-    start_loopback("workload");
+    longint cycles;
+    longint bits;
+    realtime start;
+    start_loopback("workload", 0);
     clear_counters();
     base_underflows = tx_checker.underflows;
     base_dropped = rx_checker.dropped;
     tx_checker.measuring = 1;
+    wait_payload_synced(4, "workload");
     rx_measure_cycle = rx_model.cycles;
-    note("measuring whole frames");
-    wait_tx_frames(7);
+    rx_measure_end_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    note("payload arrives on pcs_rx_data, measuring whole frames");
+
+    // Measure six whole receive frames
+    start = $realtime;
+    while (whole_receive_frames(1, cycles, bits) < 6) begin
+      #(frame_ns() / 16.0);
+      if ($realtime - start > 8.0 * frame_ns()) begin
+        fail("six whole receive frames not checked within eight frames");
+        break;
+      end
+    end
     tx_checker.measuring = 0;
-    #(4000.0);
     rx_measure_end_cycle = rx_model.cycles;
 
     // R1: the checker bounds the bits taken but not sent; ready must drop on the FIFO level
@@ -660,6 +758,7 @@ module galibier_wis_tb;
     if (tx_checker.starts != 1) fail($sformatf("payload started %0d times", tx_checker.starts));
     expect_register(REG_TX_UNDERFLOWS, 0, "workload TX_UNDERFLOWS");
     expect_register(REG_RX_OVERFLOWS, 0, "workload RX_OVERFLOWS");
+    expect_register(REG_OOF_EVENTS, 0, "workload OOF_EVENTS");
     check_error_counters("workload");
     expect_register(REG_ID, 32'h5749_5301, "ID");
     expect_register(REG_DEFECT_RAW, 32'h0, "workload DEFECT_RAW");
@@ -669,19 +768,15 @@ module galibier_wis_tb;
     report_figures();
   endtask
 
-  // BIP counts, REI with the pending sum, trace mismatch and the sticky bits
-  task automatic test_bip();
+  // Three badly errored frames (406 B2, 6 B1 and 3 B3 errors each): REI with the capped pending sum (S1, S2)
+  task automatic check_error_burst();
     int first_m1;
     int nonzero;
     int full;
     int total;
-    start_loopback("bip");
-    write_register(REG_INTEGRATION_SET, 2);
-    write_register(REG_INTEGRATION_CLEAR, 1);
+    realtime start;
     clear_counters();
     first_m1 = tx_checker.frame_m1.size();
-
-    // Three badly errored frames: 406 B2, 6 B1 and 3 B3 errors each
     inject_masks.delete();
     for (int column = 0; column < 192; column++) add_flip(5, column, 8'h03);
     for (int column = 0; column < 16; column++) add_flip(6, column, 8'h04);
@@ -689,31 +784,9 @@ module galibier_wis_tb;
     add_flip(5, 600, 8'hE0);
     inject_frames = 3;
     note("three frames with 406 B2 errors each");
-
-    // Trace mismatch while the errors travel
-    fork
-      begin
-        real taken;
-        logic [31:0] data;
-        write_register(REG_RX_J0_EXPECTED, 32'h8000_0000);
-        poll_register(REG_DEFECT_RAW, 1 << TIM_L, 1 << TIM_L, 1.6, taken, "TIM-L after RX_J0_EXPECTED changes");
-        check_declared(TIM_L, 1, 2.2, "TIM-L declared");
-        write_register(REG_DEFECT_STICKY, 1 << TIM_L);
-        read_register(REG_DEFECT_STICKY, data);
-        if (!data[TIM_L]) fail("DEFECT_STICKY TIM-L cleared by W1C while the defect is present");
-        write_register(REG_RX_J0_EXPECTED, 32'h0);
-        poll_register(REG_DEFECT_RAW, 1 << TIM_L, 0, 1.6, taken, "TIM-L clear");
-        check_declared(TIM_L, 0, 2.2, "TIM-L cleared");
-        write_register(REG_DEFECT_STICKY, 1 << TIM_L);
-        read_register(REG_DEFECT_STICKY, data);
-        if (data[TIM_L]) fail("DEFECT_STICKY TIM-L still set after W1C with the defect absent");
-        write_register(REG_RX_J1_EXPECTED + 12, 32'h0000_0041);
-        poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), 1 << TIM_P, 1.6, taken, "TIM-P");
-        write_register(REG_RX_J1_EXPECTED + 12, 32'h0);
-        poll_register(REG_DEFECT_RAW, 1 << TIM_P, 0, 1.6, taken, "TIM-P clear");
-      end
-      wait_frames(8.5);
-    join
+    start = $realtime;
+    while (full_m1_frames(first_m1) < 3 && $realtime - start < 7.0 * frame_ns()) #(frame_ns() / 16.0);
+    wait_tx_frames(1);
     check_error_counters("B2 burst");
     nonzero = 0;
     full = 0;
@@ -727,15 +800,44 @@ module galibier_wis_tb;
                    rx_model.b1_errors - base_b1, rx_model.b2_errors - base_b2, rx_model.b3_errors - base_b3,
                    nonzero, full, total, sum_rei_p(first_m1)));
     if (rx_model.b2_errors - base_b2 != 1218) fail($sformatf("model counted %0d B2 errors, expected 1218", rx_model.b2_errors - base_b2));
+    if (rx_model.b3_errors - base_b3 != 9) fail($sformatf("model counted %0d B3 errors, expected 9", rx_model.b3_errors - base_b3));
     if (full != 3) fail($sformatf("M1 was 255 in %0d frames for three badly errored frames", full));
     if (nonzero > 5) fail($sformatf("M1 non-zero in %0d frames, more than two after the burst", nonzero));
     if (total != 765) fail($sformatf("M1 total %0d after the burst, expected three capped counts (765)", total));
-    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 0) fail("M1 not back to zero after the burst");
+    if (last_m1() != 0) fail("M1 not back to zero after the burst");
     if (sum_rei_p(first_m1) != rx_model.b3_errors - base_b3)
       fail($sformatf("G1 REI-P sent %0d in total for %0d B3 errors", sum_rei_p(first_m1), rx_model.b3_errors - base_b3));
   endtask
 
-  // Pointer interpreter and line defects with generated frames
+  // Trace mismatch and sticky bits
+  task automatic check_trace_mismatch();
+    logic [31:0] data;
+    real taken;
+    poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), (1 << TIM_L) | (1 << TIM_P), 1.2, taken,
+                  "TIM-L and TIM-P with expected traces not yet received");
+    check_declared(TIM_L, 1, 2.2, "TIM-L declared");
+    check_declared(TIM_P, 1, 1.2, "TIM-P declared");
+    write_register(REG_DEFECT_STICKY, (1 << TIM_L) | (1 << TIM_P));
+    read_register(REG_DEFECT_STICKY, data);
+    if (!data[TIM_L] || !data[TIM_P]) fail("DEFECT_STICKY TIM-L or TIM-P cleared by W1C while the defect is present");
+    for (int word = 0; word < 4; word++) write_register(REG_RX_J0_EXPECTED + 12'(4 * word), 32'h0);
+    poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), 1 << TIM_P, 1.6, taken, "TIM-L clear, TIM-P kept");
+    check_declared(TIM_L, 0, 3.2, "TIM-L cleared");
+    write_register(REG_DEFECT_STICKY, 1 << TIM_L);
+    read_register(REG_DEFECT_STICKY, data);
+    if (data[TIM_L]) fail("DEFECT_STICKY TIM-L still set after W1C with the defect absent");
+    if (!data[TIM_P]) fail("DEFECT_STICKY TIM-P cleared by a W1C of TIM-L");
+    write_trace(REG_RX_J0_EXPECTED, 8'h20);
+  endtask
+
+  function automatic int full_m1_frames(int first);
+    int count;
+    count = 0;
+    for (int i = first; i < tx_checker.frame_m1.size(); i++) if (tx_checker.frame_m1[i] == 255) count++;
+    return count;
+  endfunction
+
+  // Defect and pointer reads
   task automatic check_declared(input int bit_number, input bit value, input real timeout, input string what);
     real taken;
     poll_register(REG_DEFECT_DECLARED, 1 << bit_number, 32'(value) << bit_number, timeout, taken, what);
@@ -747,113 +849,262 @@ module galibier_wis_tb;
     if (data[25:16] != 10'(value)) fail($sformatf("%s: pointer reads %0d, expected %0d", what, data[25:16], value));
   endtask
 
-  task automatic test_pointer();
+  // Pointer interpreter, line and path defects, traces, slips (R8) and an error burst on generated frames
+  task automatic test_receive();
     logic [31:0] data;
     real taken;
+    realtime released;
+    realtime k2_changed;
+    int g1_cleared_frame;
+    logic [31:0] data_early;
     longint words_before;
-    line_mode = LINE_GENERATOR;
-    pcs_valid_mode = VALID_ALWAYS;
-    generator.restart(1);
+    realtime invalid_start;
+    int resyncs_before;
+    int first_m1;
+    logic [7:0] k2;
+    logic [7:0] m1;
+    logic [7:0] g1;
+
+    // Zeros first for LOS, then generated frames with J0 and J1 messages that start in frame 3
+    for (int k = 0; k < 16; k++) begin
+      generator.j0_message[(k + 3) % 16] = trace_byte(8'h20, k);
+      generator.j1_message[(k + 3) % 16] = trace_byte(8'h30, k);
+    end
+    generator.g1 = 8'h08;
+    generator.opening_ndf_frames = 2;
+    pcs_valid_mode = VALID_OFF;
+    line_mode = LINE_ZEROS;
     reset_all();
+    released = $realtime;
+    stop_transmit_clock();
+    repeat (400) @(negedge rx_clk);
+    generator.restart(1);
+    line_mode = LINE_GENERATOR;
     write_register(REG_INTEGRATION_SET, 2);
     write_register(REG_INTEGRATION_CLEAR, 2);
-    note("generated frames with pointer 1, SPE from lane 3");
-    wait_payload_synced(8, "pointer");
-    clear_counters();
+    write_trace(REG_RX_J0_EXPECTED, 8'h20);
+    write_trace(REG_RX_J1_EXPECTED, 8'h30);
+    note("generated frames with pointer 1, SPE from lane 3, G1 RDI-P, J0 and J1 messages, tx_clk stopped");
+    while ($realtime - released < 1.05 * frame_ns()) #(frame_ns() / 16.0);
+    read_register(REG_DEFECT_RAW, data);
+    if (!data[LOS]) fail("no LOS after 400 all-zero words");
+    check_framing(released, "receive");
+    read_register(REG_DEFECT_RAW, data);
+    if (data[LOS]) fail("LOS still set once the framer went in frame");
 
-    // RDI-L and a new C2 while the pointer settles
+    // RDI-L while the pointer settles
     generator.k2 = 8'h06;
-    generator.c2 = 8'h33;
-    note("K2 = 06h, C2 = 33h");
-    wait_frames(1.0);
-    expect_pointer(1, "start");
+    k2_changed = $realtime;
+    note("K2 = 06h");
+    wait_payload_synced(4, "receive");
+    clear_counters();
+    poll_register(REG_RX_PATH, 32'h03FF_0000, 32'd1 << 16, 1.2, taken, "pointer 1 taken");
 
-    // Increment to lane 6 once the pointer has been steady for three frames
-    wait_frames(2.0);
+    // Increment to lane 6 after three steady frames in NORM; the generator holds it back until then
+    if (generator.last_adjust_frame < generator.frame) generator.last_adjust_frame = generator.frame;
     generator.request_increment = 1;
-    note("pointer increment");
-    poll_register(REG_DEFECT_RAW, 1 << RDI_L, 1 << RDI_L, 4.0, taken, "RDI-L");
-    taken = taken + 3.0;
+    note("pointer increment requested");
+    poll_register(REG_DEFECT_RAW, 1 << RDI_L, 1 << RDI_L, 7.0, taken, "RDI-L");
+    taken = ($realtime - k2_changed) / frame_ns();
     note($sformatf("RDI-L raw %.2f frames after K2 = 06h", taken));
     if (taken < 3.5) fail("RDI-L before five frames of K2 = 110");
     check_declared(RDI_L, 1, 2.2, "RDI-L declared");
     write_register(REG_DEFECT_STICKY, 1 << RDI_L);
     read_register(REG_DEFECT_STICKY, data);
     if (!data[RDI_L]) fail("DEFECT_STICKY RDI-L cleared by W1C while the defect is present");
-    poll_register(REG_RX_PATH, 32'hFF, 32'h33, 2.0, taken, "C2 33h accepted");
-    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 1 << PLM_P, 1.6, taken, "PLM-P");
-    expect_register(REG_POINTER_INCREMENTS, 1, "one increment");
+    poll_register(REG_POINTER_INCREMENTS, 32'hFFFF_FFFF, 1, 1.5, taken, "one increment");
     expect_pointer(2, "after an increment");
 
-    // Decrement back to lane 3, with line AIS
+    // RDI-P from G1 bit 3 since the pointer was taken
+    poll_register(REG_DEFECT_RAW, 1 << RDI_P, 1 << RDI_P, 2.5, taken, "RDI-P after G1 bit 3");
+    generator.g1 = 8'h00;
+    g1_cleared_frame = rx_model.frames;
+
+    // Count received frames for the RDI-P clear, since rx_clk changes speed meanwhile
+    fork
+      begin
+        real unused;
+        while (rx_model.frames < g1_cleared_frame + 4) #(frame_ns() / 16.0);
+        read_register(REG_DEFECT_RAW, data_early);
+        if (!data_early[RDI_P]) fail("RDI-P cleared before five frames without G1 bit 3");
+        poll_register(REG_DEFECT_RAW, 1 << RDI_P, 0, 3.0, unused, "RDI-P clear");
+        note($sformatf("RDI-P clear %0d received frames after G1 bit 3 returned to 0", rx_model.frames - g1_cleared_frame));
+      end
+    join_none
+
+    // Decrement back to lane 3 four frames after the increment, with line AIS
     generator.request_decrement = 1;
     generator.k2 = 8'h07;
-    generator.c2 = 8'h1A;
-    note("pointer decrement, K2 = 07h, C2 = 1Ah");
-    poll_register(REG_DEFECT_RAW, (1 << AIS_L) | (1 << RDI_L), 1 << AIS_L, 7.0, taken, "AIS-L replacing RDI-L");
-    wait_tx_frames(2);
-    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has AIS-L");
-    expect_register(REG_POINTER_DECREMENTS, 1, "one decrement");
+    note("pointer decrement, K2 = 07h, G1 without RDI-P");
+    poll_register(REG_POINTER_DECREMENTS, 32'hFFFF_FFFF, 1, 4.5, taken, "one decrement");
     expect_pointer(1, "after a decrement");
-    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 0, 2.0, taken, "PLM-P clear after C2 returned to 1Ah");
     check_error_counters("generated frames through justifications");
     if (rx_checker.resyncs != 1) fail("payload lost its place during justifications");
-    generator.k2 = 8'h00;
 
     // New data flag to lane 0
     rx_checker.expect_restart(rx_model.payload.size());
     generator.ndf_value = 0;
     generator.request_ndf = 1;
-    wait_frames(1.6);
-    expect_register(REG_NDF_EVENTS, 1, "NDF");
+    note("new data flag to pointer 0");
+    poll_register(REG_NDF_EVENTS, 32'hFFFF_FFFF, 1, 2.5, taken, "NDF");
     expect_pointer(0, "after NDF");
+    wait_payload_synced(1.0, "after NDF");
 
-    // Path AIS, then invalid pointers into LOP; payload writing must stop
+    // Errors in every frame while the receive clock runs far off the transmit clock, so that frames slip (R8)
+    start_transmit_clock();
+    generator.m1 = 8'd7;
+    generator.g1 = 8'h20;
+    clear_counters();
+    base_dropped = rx_checker.dropped;
+    resyncs_before = rx_checker.resyncs;
+    first_m1 = tx_checker.frame_m1.size();
+    inject_masks.delete();
+    for (int column = 0; column < 100; column++) add_flip(6, column, 8'h01);
+    add_flip(5, 700, 8'h07);
+    inject_frames = 1000;
+    rx_period = tx_period * 1.4;
+    note("100 B2 errors a frame, rx_clk 40% slow");
+    wait_frames(3);
+    rx_period = tx_period * 0.7;
+    note("rx_clk 30% fast");
+    wait_frames(4);
+    inject_frames = 0;
+    generator.m1 = 8'd0;
+    generator.g1 = 8'h00;
+    rx_period = 7.2336;
+    note("rx_clk nominal, no errors");
+
+    // Wait until the pending sums are sent: M1 and REI-P zero in two frames running
+    wait_frames(1.5);
+    for (int waited = 0; waited < 6; waited++) begin
+      wait_tx_frames(1);
+      if (last_m1() == 0 && tx_checker.frame_m1[tx_checker.frame_m1.size() - 2] == 0 &&
+          last_g1()[7:4] == 0 && tx_checker.frame_g1[tx_checker.frame_g1.size() - 2][7:4] == 0) break;
+    end
+    note($sformatf("far end saw REI-L %0d and REI-P %0d for %0d B2 and %0d B3 errors in %0d transmit frames",
+                   sum_m1(first_m1), sum_rei_p(first_m1), rx_model.b2_errors - base_b2, rx_model.b3_errors - base_b3,
+                   tx_checker.frame_m1.size() - first_m1));
+    if (sum_m1(first_m1) != rx_model.b2_errors - base_b2) fail("R8: far-end REI-L total differs from the B2 errors");
+    if (sum_rei_p(first_m1) != rx_model.b3_errors - base_b3) begin
+      string listing;
+      listing = "";
+      for (int i = first_m1; i < tx_checker.frame_g1.size(); i++) listing = {listing, $sformatf(" %0d", tx_checker.frame_g1[i][7:4])};
+      note({"G1 REI-P per transmit frame:", listing});
+      listing = "";
+      foreach (rx_model.frame_b3_errors[i]) listing = {listing, $sformatf(" %0d", rx_model.frame_b3_errors[i])};
+      note({"B3 errors per received frame:", listing});
+      fail("R8: far-end REI-P total differs from the B3 errors");
+    end
+    check_error_counters("slips");
+    expect_register(REG_RX_OVERFLOWS, 32'(rx_checker.dropped - base_dropped), "RX_OVERFLOWS against dropped words");
+    if (!rx_checker.synced || rx_checker.resyncs != resyncs_before) fail("payload lost its place during the slips");
+
+    // Line AIS has replaced RDI-L, RDI-P has cleared, and the transmitter sends RDI-L
+    poll_register(REG_DEFECT_RAW, (1 << AIS_L) | (1 << RDI_L) | (1 << RDI_P), 1 << AIS_L, 1.2, taken,
+                  "AIS-L replacing RDI-L, RDI-P clear");
+    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has AIS-L");
+
+    // Hold the PCS side in reset until the traces are accepted, since the payload is not checked meanwhile
+    pcs_rst_n = 0;
+    stop_pcs_clock();
+    note("pcs_clk stopped with pcs_rst_n held");
+
+    // While the traces are received: an error burst, trace mismatch and C2 acceptance
+    generator.c2 = 8'h33;
+    fork
+      check_error_burst();
+      check_trace_mismatch();
+    join
+    stop_transmit_clock();
+    poll_register(REG_RX_PATH, 32'hFF, 32'h33, 3.0, taken, "C2 33h accepted");
+    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 1 << PLM_P, 1.6, taken, "PLM-P with C2 33h against 1Ah");
+    write_register(REG_RX_C2_EXPECTED, 32'h33);
+    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 0, 1.6, taken, "PLM-P clear after RX_C2_EXPECTED follows");
+
+    // Three equal messages are accepted through the justifications, and TIM-L and TIM-P clear
+    read_register(REG_DEFECT_RAW, data);
+    if (!data[TIM_L] || !data[TIM_P]) fail("no TIM-L and TIM-P before the expected traces were accepted");
+    poll_register(REG_RX_J1_ACCEPTED + 12, 32'hFFFF_FFFF, {trace_byte(8'h30, 12), trace_byte(8'h30, 13),
+                  trace_byte(8'h30, 14), trace_byte(8'h30, 15)}, 53.0 - ($realtime - released) / frame_ns(), taken,
+                  "J1 message accepted");
+    taken = ($realtime - released) / frame_ns();
+    note($sformatf("traces accepted %.2f frames after the start", taken));
+    if (taken < 49.5) fail("trace accepted before three whole messages");
+    expect_trace(REG_RX_J0_ACCEPTED, 8'h20, "RX_J0_ACCEPTED");
+    expect_trace(REG_RX_J1_ACCEPTED, 8'h30, "RX_J1_ACCEPTED");
+    poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), 0, 1.2, taken, "TIM-L and TIM-P clear once accepted");
+
+    // Release the PCS side; the RX FIFO was flushed, so the payload restarts with fresh words
+    // Words written after the flush may hold bytes that were already in the receive pipeline
+    resyncs_before = rx_checker.resyncs;
+    rx_checker.expect_restart(rx_model.payload.size() - 256);
+    start_pcs_clock();
+    pcs_rst_n = 1;
+    wait_payload_resumed(resyncs_before, 1.2, "after pcs_rst_n");
+
+    // Path AIS; payload writing must stop
     rx_checker.all_ones_allowed = 1;
     generator.ais_path = 1;
     poll_register(REG_DEFECT_RAW, 1 << AIS_P, 1 << AIS_P, 5.0, taken, "AIS-P");
     note($sformatf("AIS-P %.2f frames after all-ones pointers, %0d all-ones words written before", taken,
                    rx_checker.all_ones_words));
     if (taken < 1.5) fail("AIS-P before three all-ones frames");
+
+    // Invalid pointers from AIS lead to LOP, while the transmitter reports RDI-P
     #(2000.0);
     words_before = rx_checker.words;
-    wait_tx_frames(2);
-    if (!last_g1()[3]) fail("no RDI-P in G1 while the pointer is in AIS");
-    if (rx_checker.words != words_before) fail("payload still written with the pointer in AIS");
     generator.ais_path = 0;
     generator.invalid_pointer = 1;
-    poll_register(REG_DEFECT_RAW, 1 << LOP_P, 1 << LOP_P, 10.0, taken, "LOP-P");
+    invalid_start = $realtime;
+    note("invalid pointers");
+    sample_transmitter(2, k2, m1, g1);
+    if (!g1[3]) fail("no RDI-P in G1 while the pointer is in AIS");
+    poll_register(REG_DEFECT_RAW, 1 << LOP_P, 1 << LOP_P, 10.5 - ($realtime - invalid_start) / frame_ns(), taken, "LOP-P");
+    taken = ($realtime - invalid_start) / frame_ns();
     note($sformatf("LOP-P %.2f frames after invalid pointers", taken));
     if (taken < 6.5) fail("LOP-P before eight invalid pointers");
-    wait_tx_frames(2);
-    if (!last_g1()[3]) fail("no RDI-P in G1 while the pointer is in LOP");
+    expect_register(REG_NDF_EVENTS, 0, "no NDF counted in AIS or LOP");
+    sample_transmitter(2, k2, m1, g1);
+    if (!g1[3]) fail("no RDI-P in G1 while the pointer is in LOP");
     if (rx_checker.words != words_before) fail("payload written with the pointer in AIS or LOP");
   endtask
 
-  // Receive and AHB resets, stopped rx_clk (R5 receive side, R6, R7)
+  // Receive and AHB resets, stopped rx_clk (R5 receive side, R6, S4, R7)
   task automatic test_resets();
     logic [31:0] data;
     real taken;
     realtime released;
     int relocks_before;
     int resyncs_before;
+    logic [7:0] k2;
+    logic [7:0] m1;
     logic [7:0] g1;
-    start_loopback("resets");
+    pcs_valid_mode = VALID_OFF;
+    start_generator_ndf(522, released);
+    stop_transmit_clock();
+    note("generated frames, tx_clk stopped");
+    check_framing(released, "resets");
+
+    // Send 100 B2 errors in every frame from here on
     inject_masks.delete();
     for (int column = 0; column < 100; column++) add_flip(6, column, 8'h01);
+    inject_frames = 1000;
+    wait_payload_synced(4, "resets");
+    start_transmit_clock();
+    while (!tx_checker.locked) @(negedge tx_clk);
 
-    // Receive reset shorter than a pcs_clk period, moving to bit offset 35
+    // Receive reset shorter than a pcs_clk period, moving to bit offset 12
     note("rx_rst_n pulse of 5 ns");
     resyncs_before = rx_checker.resyncs;
     rx_checker.expect_restart(rx_model.payload.size());
     relocks_before = tx_checker.relocks;
     rx_rst_n = 0;
-    bit_offset = 35;
+    bit_offset = 12;
     #(5.0);
     rx_rst_n = 1;
     released = $realtime;
 
-    // AHB reset with a write in the first cycle after release (R6)
+    // AHB reset with a write in the first cycle after release (R6, S4)
     note("hresetn with a write in the first cycle after release");
     write_register(REG_TX_C2, 32'h33);
     write_register(REG_INTEGRATION_SET, 32'h7);
@@ -866,17 +1117,14 @@ module galibier_wis_tb;
     expect_register(REG_INTEGRATION_SET, 32'h0000_4E20, "INTEGRATION_SET after hresetn");
     expect_register(REG_TX_C2, 32'h0000_001A, "TX_C2 after hresetn");
     check_framing(released, "after rx_rst_n");
-    wait_payload_resumed(resyncs_before, 4.5, "after rx_rst_n");
+    wait_payload_resumed(resyncs_before, 4.0, "after rx_rst_n");
+    wait_tx_frames(1);
     if (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h1A) fail("reset C2 not sent after hresetn");
     if (tx_checker.relocks != relocks_before) fail("the transmitter restarted on rx_rst_n or hresetn");
+    if (last_m1() != 100) fail($sformatf("M1 is %0d with 100 B2 errors in every frame", last_m1()));
     resyncs_before = rx_checker.resyncs;
 
     // Stop rx_clk with errors flowing (R7)
-    inject_frames = 1000;
-    wait_frames(1.0);
-    wait_tx_frames(3);
-    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 100)
-      fail($sformatf("M1 is %0d with 100 B2 errors in every frame", tx_checker.frame_m1[tx_checker.frame_m1.size() - 1]));
     note("rx_clk stopped");
     rx_clock_enable = 0;
     poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 3.5, taken, "R7: LOS with rx_clk stopped");
@@ -885,11 +1133,11 @@ module galibier_wis_tb;
     wait_tx_frames(2);
     g1 = last_g1();
     if (last_k2() != 8'h06) fail("R7: no RDI-L in K2 with rx_clk stopped");
-    if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] != 0) fail("R7: M1 not zero with rx_clk stopped");
+    if (last_m1() != 0) fail("R7: M1 not zero with rx_clk stopped");
     if (g1[7:3] != 5'b00001) fail($sformatf("R7: G1 %h with rx_clk stopped, expected RDI-P and zero REI-P", g1));
     if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place before rx_clk stopped");
 
-    // Restart it; the loopback queue keeps the line continuous, so the payload must continue
+    // Restart it; the generator pauses with the clock, so the payload must continue
     inject_frames = 0;
     rx_clock_enable = 1;
     note("rx_clk running again");
@@ -899,70 +1147,53 @@ module galibier_wis_tb;
     if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place across the stopped rx_clk");
   endtask
 
-  // Receive clock far off the transmit clock, so that frames slip (R8)
-  task automatic test_slip();
-    int first;
-    realtime released;
-    line_mode = LINE_GENERATOR;
-    pcs_valid_mode = VALID_ALWAYS;
-    generator.restart(522);
-    generator.m1 = 8'd7;
-    generator.g1 = 8'h20;
-    reset_all();
-    released = $realtime;
-    check_framing(released, "slip");
-    wait_payload_synced(4, "slip");
-    clear_counters();
-    base_dropped = rx_checker.dropped;
-    first = tx_checker.frame_m1.size();
-    inject_masks.delete();
-    for (int column = 0; column < 100; column++) add_flip(6, column, 8'h01);
-    add_flip(5, 700, 8'h07);
-    inject_frames = 1000;
-
-    // Slow, then fast receive clock
-    rx_period = tx_period * 1.25;
-    note("rx_clk 25% slow");
-    wait_frames(5);
-    rx_period = tx_period * 0.8;
-    note("rx_clk 25% fast");
-    wait_frames(7);
-    inject_frames = 0;
-    generator.m1 = 8'd0;
-    generator.g1 = 8'h00;
-    rx_period = 7.2336;
-
-    // Wait until the pending sums are sent: M1 and REI-P zero in two frames running
-    wait_frames(2);
-    for (int waited = 0; waited < 6; waited++) begin
-      wait_tx_frames(1);
-      if (tx_checker.frame_m1[tx_checker.frame_m1.size() - 1] == 0 && tx_checker.frame_m1[tx_checker.frame_m1.size() - 2] == 0 &&
-          last_g1()[7:4] == 0 && tx_checker.frame_g1[tx_checker.frame_g1.size() - 2][7:4] == 0) break;
-    end
-    note($sformatf("far end saw REI-L %0d and REI-P %0d for %0d B2 and %0d B3 errors in %0d transmit frames",
-                   sum_m1(first), sum_rei_p(first), rx_model.b2_errors - base_b2, rx_model.b3_errors - base_b3,
-                   tx_checker.frame_m1.size() - first));
-    if (sum_m1(first) != rx_model.b2_errors - base_b2) fail("R8: far-end REI-L total differs from the B2 errors");
-    if (sum_rei_p(first) != rx_model.b3_errors - base_b3) begin
-      string listing;
-      listing = "";
-      for (int i = first; i < tx_checker.frame_g1.size(); i++) listing = {listing, $sformatf(" %0d", tx_checker.frame_g1[i][7:4])};
-      note({"G1 REI-P per transmit frame:", listing});
-      listing = "";
-      foreach (rx_model.frame_b3_errors[i]) listing = {listing, $sformatf(" %0d", rx_model.frame_b3_errors[i])};
-      note({"B3 errors per received frame:", listing});
-      fail("R8: far-end REI-P total differs from the B3 errors");
-    end
-    check_error_counters("slip");
-    expect_register(REG_RX_OVERFLOWS, 32'(rx_checker.dropped - base_dropped), "RX_OVERFLOWS against dropped words");
-    if (!rx_checker.synced || rx_checker.resyncs != 1) fail("payload lost its place during the slips");
-  endtask
-
   bit transmit_done;
 
-  // Transmit FIFO stress, underflow restart, transmit and PCS resets and collisions, with receive LOS, OOF and LOF
+  // Trace messages with distinct bytes; byte 0 alone has bit 7 set
+  function automatic logic [7:0] trace_byte(input logic [7:0] base, input int index);
+    return index == 0 ? (base | 8'h80) : base + 8'(index);
+  endfunction
+
+  task automatic write_trace(input logic [11:0] address, input logic [7:0] base);
+    for (int word = 0; word < 4; word++) begin
+      write_register(address + 12'(4 * word), {trace_byte(base, 4 * word), trace_byte(base, 4 * word + 1),
+                                                trace_byte(base, 4 * word + 2), trace_byte(base, 4 * word + 3)});
+    end
+  endtask
+
+  task automatic expect_trace(input logic [11:0] address, input logic [7:0] base, input string what);
+    for (int word = 0; word < 4; word++) begin
+      expect_register(address + 12'(4 * word), {trace_byte(base, 4 * word), trace_byte(base, 4 * word + 1),
+                                                trace_byte(base, 4 * word + 2), trace_byte(base, 4 * word + 3)}, what);
+    end
+  endtask
+
+  function automatic bit in_trace(input logic [7:0] value, input logic [7:0] base);
+    for (int k = 0; k < 16; k++) if (value === trace_byte(base, k)) return 1;
+    return 0;
+  endfunction
+
+  // Check that the trace bytes sent from a frame on follow the message in order
+  function automatic void check_sent_trace(input logic [7:0] sent [$], input int first, input logic [7:0] base,
+                                           input string what);
+    int index;
+    index = -1;
+    for (int k = 0; k < 16; k++) if (sent[first] === trace_byte(base, k)) index = k;
+    if (index < 0) begin
+      fail($sformatf("%s: byte %h sent, not in the message", what, sent[first]));
+      return;
+    end
+    for (int i = first; i < sent.size(); i++) begin
+      if (sent[i] !== trace_byte(base, index)) begin
+        fail($sformatf("%s: byte %h sent where message byte %0d (%h) was due", what, sent[i], index, trace_byte(base, index)));
+        return;
+      end
+      index = (index + 1) % 16;
+    end
+  endfunction
+
+  // Transmit FIFO stress, underflow restart, transmit and PCS resets and collisions, with receive OOF, LOS and LOF
   task automatic test_transmit();
-    realtime released;
     start_loopback("transmit", 0);
     write_register(REG_INTEGRATION_SET, 2);
     write_register(REG_INTEGRATION_CLEAR, 2);
@@ -979,40 +1210,55 @@ module galibier_wis_tb;
 
   task automatic receive_defect_thread();
     real taken;
+    realtime slipped;
     realtime oof_seen;
-    realtime zeros_start;
     logic [31:0] data;
+    logic [7:0] k2;
+    logic [7:0] m1;
+    logic [7:0] g1;
 
-    // LOS on zeros, then OOF and LOF on random data
+    // A bit slip in frame; the payload is not checked, since the pointer may settle on shifted bytes
+    receive_payload_checked = 0;
+    bit_offset = 21;
+    slipped = $realtime;
+    note("bit slip to offset 21");
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 1 << OOF, 6.0, taken, "OOF after a bit slip");
+
+    // Send zeros at once, so that the framer cannot find the new offset
     line_mode = LINE_ZEROS;
-    zeros_start = $realtime;
+    oof_seen = $realtime;
+    taken = (oof_seen - slipped) / frame_ns();
+    note($sformatf("OOF %.2f frames after the bit slip", taken));
+    if (taken < 2.9) fail("OOF before four errored frames");
+    if (taken > 5.3) fail("OOF later than four errored frames and a status");
+    expect_register(REG_OOF_EVENTS, 1, "OOF_EVENTS after the bit slip");
+
+    // Raise LOS, then send random data
     poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 1.6, taken, "LOS on all-zero words");
     check_declared(LOS, 1, 2.2, "LOS declared");
     wait_tx_frames(2);
     if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has LOS");
     line_mode = LINE_RANDOM;
-    poll_register(REG_DEFECT_RAW, 1 << OOF, 1 << OOF, 6.0, taken, "OOF");
-    taken = ($realtime - zeros_start) / frame_ns();
-    note($sformatf("OOF %.2f frames after the frame was lost", taken));
-    if (taken < 2.9) fail("OOF before four errored frames");
-    if (taken > 5.3) fail("OOF later than four errored frames and a status");
-    oof_seen = $realtime;
     while (!transmit_done) #(frame_ns() / 8.0);
 
-    // Stop tx_clk and pcs_clk while only the receiver matters, to shorten the run
-    tx_clock_enable = 0;
-    pcs_clock_enable = 0;
-    note("tx_clk and pcs_clk stopped for the LOF wait");
+    // Run rx_clk alone for the LOF wait; hclk stops too, and a fresh status is read once it runs again
+    stop_transmit_clock();
+    stop_pcs_clock();
+    hclk_enable = 0;
+    note("tx_clk, pcs_clk and hclk stopped for the LOF wait");
+    if ($realtime - oof_seen < 21.5 * frame_ns()) wait_frames(21.5 - ($realtime - oof_seen) / frame_ns());
+    hclk_enable = 1;
+    wait_frames(1.05);
+    read_register(REG_DEFECT_RAW, data);
+    if (data[LOF]) fail("LOF before 24 frames of OOF");
     poll_register(REG_DEFECT_RAW, 1 << LOF, 1 << LOF, 26.0 - ($realtime - oof_seen) / frame_ns(), taken, "LOF");
     taken = ($realtime - oof_seen) / frame_ns();
     note($sformatf("LOF %.2f frames after OOF was seen", taken));
     if (taken < 22.5) fail("LOF before 24 frames of OOF");
     read_register(REG_DEFECT_RAW, data);
     if (!data[LOS]) fail("LOS cleared without the framer going in frame");
-    tx_clock_enable = 1;
-    pcs_clock_enable = 1;
-    wait_tx_frames(2);
-    if (last_k2() != 8'h06) fail("no RDI-L in K2 while the receiver has LOF");
+    sample_transmitter(2, k2, m1, g1);
+    if (k2 != 8'h06) fail("no RDI-L in K2 while the receiver has LOF");
 
     // A receive reset clears LOF and LOS
     rx_rst_n = 0;
@@ -1021,10 +1267,23 @@ module galibier_wis_tb;
     poll_register(REG_DEFECT_RAW, (1 << LOS) | (1 << LOF), 0, 2.5, taken, "LOS and LOF clear after rx_rst_n");
   endtask
 
+  task automatic wait_stream_synced(input real timeout_frames, input string what);
+    realtime start;
+    start = $realtime;
+    while (tx_checker.restart_pending || !tx_checker.stream_synced) begin
+      #(1000.0);
+      if ($realtime - start > timeout_frames * frame_ns()) begin
+        fail(what);
+        return;
+      end
+    end
+  endtask
+
   task automatic transmit_thread();
     logic [31:0] data;
     logic [31:0] previous;
     realtime released;
+    realtime written;
     real taken;
     int underflows_before;
     int relocks_before;
@@ -1032,23 +1291,42 @@ module galibier_wis_tb;
     longint seen;
     int counted;
     int clears;
+    int trace_first;
 
-    // Forced underflows with reads of TX_UNDERFLOWS at its increments (R3, R4)
-    for (int pause = 0; pause < 3; pause++) begin
-      pcs_valid_mode = VALID_OFF;
-      #(8000.0 + 9000.0 * pause);
-      pcs_valid_mode = VALID_ALWAYS;
-      underflows_before = tx_checker.underflows;
-      previous = 0;
-      for (reads = 0; reads < 600; reads++) begin
-        read_register(REG_TX_UNDERFLOWS, data);
-        if (data < previous) fail($sformatf("TX_UNDERFLOWS went back from %0d to %0d", previous, data));
-        previous = data;
+    // Write the transmit traces
+    write_trace(REG_TX_J0_TRACE, 8'h40);
+    write_trace(REG_TX_J1_TRACE, 8'h60);
+    trace_first = tx_checker.frame_j0.size() + 2;
+
+    // Forced underflows with reads of TX_UNDERFLOWS at its increments (R3, R4), and TX_C2 written during frames
+    fork
+      for (int pause = 0; pause < 3; pause++) begin
+        pcs_valid_mode = VALID_OFF;
+        #(8000.0 + 9000.0 * pause);
+        pcs_valid_mode = VALID_ALWAYS;
+        underflows_before = tx_checker.underflows;
+        previous = 0;
+        for (reads = 0; reads < 600; reads++) begin
+          read_register(REG_TX_UNDERFLOWS, data);
+          if (data < previous) fail($sformatf("TX_UNDERFLOWS went back from %0d to %0d", previous, data));
+          previous = data;
+        end
+        if (tx_checker.underflows != underflows_before) fail("R3: underflow again after a restart with valid held high");
       end
-      if (tx_checker.underflows != underflows_before) fail("R3: underflow again after a restart with valid held high");
-    end
+      for (int i = 0; i < 4; i++) begin
+        #($urandom_range(1000, 40000) * 1.0);
+        write_register(REG_TX_C2, 32'h40 + i);
+      end
+    join
+    written = $realtime;
     if (tx_checker.underflows - base_underflows < 3) fail("PCS pauses caused no transmit underflows");
-    wait_frames(1.1);
+    while (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h43 && $realtime - written < 3.5 * frame_ns())
+      #(1000.0);
+    if (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h43) fail("last TX_C2 write not sent");
+    foreach (tx_checker.frame_c2[i]) begin
+      if (!(tx_checker.frame_c2[i] inside {8'h1A, 8'h40, 8'h41, 8'h42, 8'h43}))
+        fail($sformatf("C2 %h sent, never written", tx_checker.frame_c2[i]));
+    end
     note($sformatf("%0d underflows, %0d payload starts", tx_checker.underflows - base_underflows, tx_checker.starts));
     expect_register(REG_TX_UNDERFLOWS, 32'(tx_checker.underflows - base_underflows), "R4: TX_UNDERFLOWS over AHB");
 
@@ -1075,17 +1353,8 @@ module galibier_wis_tb;
     if (seen > counted) fail("TX_UNDERFLOWS counted an underflow twice across clears");
     if (counted - seen > clears) fail("TX_UNDERFLOWS lost more than the increments between a read and its clear");
 
-    // Configuration written during frames
-    for (int i = 0; i < 4; i++) begin
-      #($urandom_range(1000, 40000) * 1.0);
-      write_register(REG_TX_C2, 32'h40 + i);
-    end
-    wait_tx_frames(3);
-    if (tx_checker.frame_c2[tx_checker.frame_c2.size() - 1] != 8'h43) fail("last TX_C2 write not sent");
-    foreach (tx_checker.frame_c2[i]) begin
-      if (!(tx_checker.frame_c2[i] inside {8'h1A, 8'h40, 8'h41, 8'h42, 8'h43}))
-        fail($sformatf("C2 %h sent, never written", tx_checker.frame_c2[i]));
-    end
+    check_sent_trace(tx_checker.frame_j0, trace_first, 8'h40, "J0 trace");
+    check_sent_trace(tx_checker.frame_j1, trace_first, 8'h60, "J1 trace");
 
     // PCS reset shorter than a tx_clk period (R5)
     note("pcs_rst_n pulse of 4 ns");
@@ -1095,8 +1364,8 @@ module galibier_wis_tb;
     pcs_rst_n = 0;
     #(4.0);
     pcs_rst_n = 1;
-    wait_frames(1.2);
-    if (!tx_checker.stream_synced) fail("R5: transmit payload did not restart after pcs_rst_n");
+    #(20000.0);
+    wait_stream_synced(1.2, "R5: transmit payload did not restart after pcs_rst_n");
 
     // Transmit reset shorter than a pcs_clk period (R5)
     note("tx_rst_n pulse of 3 ns");
@@ -1110,8 +1379,18 @@ module galibier_wis_tb;
     taken = (tx_checker.relock_time - released) / tx_period - 21.0;
     note($sformatf("transmit frame restarted %.1f cycles after the release", taken));
     if (taken > 16.0) fail("transmit frame did not restart at row 0, word 0 after tx_rst_n");
-    wait_frames(1.2);
-    if (!tx_checker.stream_synced) fail("R5: transmit payload did not restart after tx_rst_n");
+
+    // The transmitter takes the written configuration before its first overhead bytes after the reset
+    trace_first = tx_checker.frame_j0.size();
+    while (tx_checker.row < 3) @(negedge tx_clk);
+    if (tx_checker.current_c2 != 8'h43) fail($sformatf("C2 %h sent first after tx_rst_n, 43h written", tx_checker.current_c2));
+    if (!in_trace(tx_checker.current_j0, 8'h40)) fail($sformatf("J0 %h sent first after tx_rst_n", tx_checker.current_j0));
+    if (!in_trace(tx_checker.current_j1, 8'h60)) fail($sformatf("J1 %h sent first after tx_rst_n", tx_checker.current_j1));
+    wait_stream_synced(1.2, "R5: transmit payload did not restart after tx_rst_n");
+    if (tx_checker.frame_j0.size() > trace_first) begin
+      check_sent_trace(tx_checker.frame_j0, trace_first, 8'h40, "J0 trace after tx_rst_n");
+      check_sent_trace(tx_checker.frame_j1, trace_first, 8'h60, "J1 trace after tx_rst_n");
+    end
 
     // Transmit reset held for two and a half frames
     note("tx_rst_n held");
@@ -1120,8 +1399,7 @@ module galibier_wis_tb;
     poll_register(REG_DEFECT_RAW, 1 << TX_INACTIVE, 1 << TX_INACTIVE, 3.5, taken, "TX_INACTIVE with tx_rst_n held");
     tx_rst_n = 1;
     poll_register(REG_DEFECT_RAW, 1 << TX_INACTIVE, 0, 2.5, taken, "TX_INACTIVE clear");
-    wait_frames(1.2);
-    if (!tx_checker.stream_synced) fail("transmit payload did not restart after a long tx_rst_n");
+    wait_stream_synced(1.2, "transmit payload did not restart after a long tx_rst_n");
   endtask
 
   // Run selection

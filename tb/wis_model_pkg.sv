@@ -176,7 +176,7 @@ package wis_model_pkg;
     int ndf_value;
     bit ais_path;
     bit invalid_pointer;
-    bit ndf_repeat;
+    int opening_ndf_frames;
     bit corrupt_a1a2;
 
     int frame;
@@ -242,6 +242,7 @@ package wis_model_pkg;
       spe_g1 = g1;
       spe_j1 = '0;
       random_left = 0;
+      last_adjust_frame = -100;
     endfunction
 
     function logic [7:0] random_byte();
@@ -278,12 +279,17 @@ package wis_model_pkg;
         frame_pointer_word = 16'hFFFF;
       end else if (invalid_pointer) begin
         frame_pointer_word = pointer_word(NDF_NORMAL, 10'(1000 + frame % 20));
-      end else if (request_ndf || ndf_repeat) begin
+      end else if (request_ndf) begin
         pointer = ndf_value;
         j1_offset = ndf_value;
         frame_pointer_word = pointer_word(NDF_ENABLED, 10'(ndf_value));
         request_ndf = 0;
         ndf_taken++;
+        last_adjust_frame = frame;
+      end else if (frame < opening_ndf_frames) begin
+        j1_offset = pointer;
+        frame_pointer_word = pointer_word(NDF_ENABLED, 10'(pointer));
+        last_adjust_frame = frame;
       end else if (request_increment && frame - last_adjust_frame >= 4) begin
         last_adjust_frame = frame;
         frame_pointer_word = pointer_word(NDF_NORMAL, 10'(pointer) ^ I_BITS);
