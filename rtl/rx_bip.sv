@@ -26,6 +26,7 @@ module rx_bip (
   localparam logic [3:0]  B3_POH_ROW = 4'd1;
 
   logic [7:0] b1_word_parity;
+  logic [127:0] spe_lanes;
   logic       b1_frame_start;
   logic       b1_strobe;
   logic [7:0] b1_received;
@@ -112,6 +113,9 @@ module rx_bip (
     end
   end
 
+  // Pad the word to sixteen lanes, so that a lane number above 8 reads zero
+  assign spe_lanes = {spe_word, 56'd0};
+
   // Split the word at J1 between the previous and the current SPE
   always_comb begin
     previous_lanes = '0;
@@ -142,7 +146,7 @@ module rx_bip (
       b3_first <= spe_first;
       b3_normal <= pointer_normal;
       b3_strobe <= poh_valid && poh_row == B3_POH_ROW && pointer_normal;
-      b3_received <= spe_word[71 - 8 * poh_lane -: 8];
+      b3_received <= spe_lanes[127 - 8 * poh_lane -: 8];
     end
   end
 

@@ -52,6 +52,7 @@ module rx_overhead (
   logic [2:0]      indication_raw;
   logic [2:0]      indication;
   logic [2:0][2:0] indication_frames;
+  logic [127:0]    spe_lanes;
 
   // Capture J0, K2 and M1 while in frame
   always_ff @(posedge clock or negedge reset_n) begin
@@ -78,6 +79,9 @@ module rx_overhead (
     end
   end
 
+  // Pad the word to sixteen lanes, so that a lane number above 8 reads zero
+  assign spe_lanes = {spe_word, 56'd0};
+
   // Pick the path overhead byte out of its lane
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -88,7 +92,7 @@ module rx_overhead (
       poh_strobe <= poh_valid && pointer_normal;
       if (poh_valid) begin
         poh_row_held <= poh_row;
-        poh_byte <= spe_word[71 - 8 * poh_lane -: 8];
+        poh_byte <= spe_lanes[127 - 8 * poh_lane -: 8];
       end
     end
   end
