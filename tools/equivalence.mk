@@ -1,7 +1,7 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout netlist with the RTL
 
 EQUIVALENCE := tools/equivalence.sh
-EQUIV_NETLIST := $(BUILD)/checks/placed.v
+EQUIV_NETLIST := $(CHECK_NETLIST)
 EQUIV_STAGES := $(BUILD)/synth/stages
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -13,9 +13,9 @@ EQUIV_FAULT_REGISTER := u_tx_frame_builder.u_scrambler.word_out[5]
 # Prove the placed netlist, scan flops and chains included, against the RTL
 equiv: $(EQUIV_NETLIST) $(RTL_FILES)
 	@mkdir -p $(LOGS) $(EQUIV_DIR)
-	@{ $(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR)/placed $(RTL_FILES); \
-	    echo $$? > $(EQUIV_DIR)/placed.status; } 2>&1 | tee $(LOGS)/equiv.log
-	@test "$$(cat $(EQUIV_DIR)/placed.status)" = 0 || { echo "equiv: FAIL"; exit 1; }
+	@{ $(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR)/$(CHECK_STEP) $(RTL_FILES); \
+	    echo $$? > $(EQUIV_DIR)/$(CHECK_STEP).status; } 2>&1 | tee $(LOGS)/equiv.log
+	@test "$$(cat $(EQUIV_DIR)/$(CHECK_STEP).status)" = 0 || { echo "equiv: FAIL"; exit 1; }
 	@echo "equiv: PASS"
 
 # Prove the synthesized netlist, to tell a synthesis fault from a layout fault
