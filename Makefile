@@ -122,3 +122,34 @@ clean:
 
 FORCE:
 include scripts/checks.mk
+include flow/backend.mk
+include tools/equivalence.mk
+
+# Continuous integration
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-function ci-layout signoff selftests
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+# Bench, coverage and mutants
+ci-function:
+	signoff run signoff/galibier_wis.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+# Flow through detailed placement, its checks, equivalence and the early sign-off run
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) scan-shift four-state
+	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
+
+# The checks must each refuse a bad input
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test
+
+# Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
+signoff:
+	$(MAKE) finish
+	$(MAKE) views
+	$(MAKE) check-floorplan reports
+	$(MAKE) scan-shift four-state equiv CHECK_STEP=final
+	signoff run signoff/galibier_wis.toml

@@ -5,6 +5,9 @@ load_step stitch
 read_sdc $func_sdc
 file mkdir $build/reports
 
+# Put a buffer at every data port, so that the outside load and driver meet one known cell
+buffer_ports -inputs -outputs
+
 # Buffer high fanout nets, scan_en among them, and repair slew and load
 estimate_parasitics -placement
 repair_design

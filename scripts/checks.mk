@@ -1,7 +1,8 @@
 # Scan shift and four-state checks
 
 CHECK_DIR := $(BUILD)/checks
-CHECK_NETLIST := $(CHECK_DIR)/placed.v
+CHECK_STEP ?= placed
+CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STEP).v
 SCAN_CHAINS := $(BUILD)/scan_chains.tsv
 
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest checks checks-selftest
@@ -37,10 +38,10 @@ endef
 # Stitched lengths from the chain report, one plusarg a chain
 chain_lengths = $$(awk -F'\t' 'NR > 1 {count[$$1]++} END {for (chain in count) printf "+chain_length_%s=%d ", chain, count[chain]}' $(SCAN_CHAINS))
 
-# Netlist of the legal placement
-$(CHECK_NETLIST): $(BUILD)/placed.odb tests/scan/write_netlist.tcl
+# Netlist of a saved layout step, the legal placement unless CHECK_STEP names another
+$(CHECK_NETLIST): $(BUILD)/$(CHECK_STEP).odb tests/scan/write_netlist.tcl
 	@mkdir -p $(CHECK_DIR) $(LOGS)
-	NETLIST_STEP=placed NETLIST_FILE=$@ $(call layout,tests/scan/write_netlist.tcl) > $(LOGS)/netlist.log 2>&1 \
+	NETLIST_STEP=$(CHECK_STEP) NETLIST_FILE=$@ $(call layout,tests/scan/write_netlist.tcl) > $(LOGS)/netlist.log 2>&1 \
 	    || (tail -20 $(LOGS)/netlist.log; exit 1)
 
 # Shift through all 16 chains
@@ -52,10 +53,10 @@ scan-shift: $(CHECK_NETLIST)
 SCAN_CUT_CHAIN := 7
 SCAN_CUT_POSITION := 400
 
-$(CHECK_DIR)/placed_cut.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
+$(CHECK_DIR)/$(CHECK_STEP)_cut.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
 	python3 tests/cases/netlist_fault.py $< $@ --cut-scan $(SCAN_CHAINS) $(SCAN_CUT_CHAIN) $(SCAN_CUT_POSITION)
 
-scan-shift-selftest: $(CHECK_DIR)/placed_cut.v
+scan-shift-selftest: $(CHECK_DIR)/$(CHECK_STEP)_cut.v
 	$(call check_run,scan-shift-selftest,tests/scan/scan_shift.f,scan_shift_tb,$<,$(chain_lengths))
 	$(call check_refused,scan-shift-selftest,scan shift,^scan shift: *$(SCAN_CUT_CHAIN) .*FAIL$$)
 
@@ -65,9 +66,9 @@ four-state: $(CHECK_NETLIST)
 	$(call check_pass,four-state,four state)
 
 # Free the pcs_tx_ready flop from its reset in a copy, which must fail
-$(CHECK_DIR)/placed_free_reset.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
+$(CHECK_DIR)/$(CHECK_STEP)_free_reset.v: $(CHECK_NETLIST) tests/cases/netlist_fault.py
 	python3 tests/cases/netlist_fault.py $< $@ --free-reset pcs_tx_ready
 
-four-state-selftest: $(CHECK_DIR)/placed_free_reset.v
+four-state-selftest: $(CHECK_DIR)/$(CHECK_STEP)_free_reset.v
 	$(call check_run,four-state-selftest,tests/four_state/four_state.f,four_state_tb,$<,)
 	$(call check_refused,four-state-selftest,four state,clocks stopped: pcs_tx_ready unknown)
