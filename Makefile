@@ -144,12 +144,27 @@ ci-layout:
 	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test
+
+# Scan capture, with scan_clk in every domain, which neither sign-off mode times
+CAPTURE_STEP ?= final
+.PHONY: capture-timing capture-timing-test
+capture-timing: $(BUILD)/$(CAPTURE_STEP).odb
+	@CAPTURE_STEP=$(CAPTURE_STEP) $(call layout,scripts/capture_timing.tcl) > $(LOGS)/capture_timing.log 2>&1; status=$$?; \
+	    grep '^capture timing' $(LOGS)/capture_timing.log; exit $$status
+
+# A hold uncertainty of 1 ns more must make capture fail
+capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
+	@echo "capture-timing-test: expecting failures with 1 ns more hold uncertainty"
+	@if CAPTURE_STEP=$(CAPTURE_STEP) CAPTURE_EXTRA_HOLD=1.0 $(call layout,scripts/capture_timing.tcl) > $(LOGS)/capture_timing_test.log 2>&1; then \
+	    echo "capture-timing-test: FAIL, capture passed"; exit 1; \
+	fi; grep '^capture timing' $(LOGS)/capture_timing_test.log
+	@echo "capture-timing-test: PASS, the extra hold uncertainty was refused"
 
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
 signoff:
 	$(MAKE) finish
 	$(MAKE) views
-	$(MAKE) check-floorplan reports
+	$(MAKE) check-floorplan reports capture-timing
 	$(MAKE) scan-shift four-state equiv CHECK_STEP=final
 	signoff run signoff/galibier_wis.toml

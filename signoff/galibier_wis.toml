@@ -1,6 +1,6 @@
 # Galibier-WIS sign-off
 
-include = "signoff/galibier_wis.limits.toml"
+include = ["signoff/galibier_wis.limits.toml", "signoff/galibier_wis.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -46,6 +46,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# The kit's extra DRC rules run on one core for over an hour at this size, and a release of over 10,000 cells leaves
+# them out too
+[decks]
+extra_rules = false
 
 # Memories
 [[macro]]
