@@ -236,7 +236,7 @@ Framing
 ~~~~~~~
 
 The framer looks for the last four A1 bytes followed by the first four A2 bytes at every bit offset of the received
-stream. It searches ``FRAMER_OFFSETS`` offsets in each frame time (72 by default, 36 at least). It goes in frame when it
+stream. It searches ``FRAMER_OFFSETS`` offsets in each frame time (36 in this design, 72 at most). It goes in frame when it
 finds the pattern at the same offset and frame position in two consecutive frames, so framing takes two frames with 72
 offsets and up to three with 36. In frame, four consecutive frames with an errored pattern put it out of frame (OOF).
 LOF is set when OOF has lasted 24 frames and cleared when the framer has been in frame for 24 frames. LOS is set after

@@ -6,7 +6,8 @@ direction it takes the PCS's 66b block stream, two blocks per pcs_clk cycle, and
 leaves as one 72-bit line word per tx_clk cycle. In the receive direction it finds the frame in the received line
 words, checks it, follows the SPE pointer and returns the payload to the PCS. An AHB-Lite slave on hclk holds the
 configuration, defect states and counters. The block is built in IHP SG13G2 as one flat level, ``galibier_wis``, with
-about 31,000 instances (estimate) and eight RM_IHPSG13_2P_256x32_c2_bm_bist macros, four in each rate FIFO.
+about 54,000 cells after synthesis (the first estimate was 31,000 instances) and eight
+RM_IHPSG13_2P_256x32_c2_bm_bist macros, four in each rate FIFO.
 
 What is seen at the ports and registers is specified in the Galibier-WIS interface, and the signals between units in
 the Galibier-WIS units. This plan gives the arithmetic behind both, the floorplan, the clocking and the test and
@@ -133,6 +134,10 @@ one cycle of its clock at the slow corner, which is about 12 to 15 gate levels a
      - all
      - Handshakes between the functional domains
      - Two-stage synchronisers
+
+``FRAMER_OFFSETS`` is 36. The first synthesis gave 54,056 cells at 72 offsets and 53,812 at 36, both well above
+the first estimate of 31,000 instances, so the end of the accepted range that comes nearer was taken. Framing then
+takes up to three frames.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -267,9 +272,10 @@ side. Its core area is sized before scan insertion, so every flop is counted at 
    + 8 \times 96{,}266.6\,\mu\mathrm{m}^2}{0.52}
 
 The scan flop sg13g2_sdfrbpq_1 is 63.5 um2 against 49.0 um2 for sg13g2_dfrbpq_1, and each macro is 702.83 x 136.97
-um. The plan's estimate is 11,200 flops (711,200 um2), 19,800 other cells (about 198,000 um2) and 770,133 um2 of
-macros. That gives 3.23 mm2 and a core of 3,600 x 900 um at 51.8% utilisation. The first synthesis replaces the
-estimate, and the outline then joins the limits at RTL freeze.
+um. The plan's first estimate was 11,200 flops and 19,800 other cells, which gave a core of about 3,600 x 900 um. The
+first synthesis of the full RTL replaced it with 14,327 flops and 1,301,340 um2 of standard cells at scan area, so
+the core is 3,990.72 x 997.92 um (3,983,600 um2) at 52.0%, as the Galibier-WIS floorplan derives. That outline joins
+the limits at RTL freeze.
 
 =====================  =====================================================================================
 Item                   Placement
@@ -279,7 +285,7 @@ TX FIFO macros         Row along the north core edge, in R0 so that their pins f
 RX FIFO macros         The same row along the south core edge, in MX so that their pins face north.
 Spacing                20 um between the macros of a pair, 30 um keep-out on the pin side. A pair is 1,425.7 um
                        wide, so about 74 um remain at each end of a row.
-Logic band             900 − 2 x (136.97 + 30) = 566 um between the keep-outs.
+Logic band             997.92 − 2 x (136.97 + 30) = 664 um between the keep-outs.
 TX logic               Northern half of the band, near the TX FIFO pins. PCS gearbox and PCS port registers at
                        the north centre.
 RX logic               Southern half of the band, near the RX FIFO pins. Framer, aligner and line registers at
@@ -296,11 +302,12 @@ Metal4, pins on the west edge on Metal3.
 Power grid
 ~~~~~~~~~~
 
-The grid uses Metal1 rails along the standard-cell rows, Metal5 horizontal straps and TopMetal1 vertical straps. The
-Metal5 straps also cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them, with
-``VDDARRAY!`` on the block's VDD. The TopMetal1 straps connect to the rails and to the Metal5 straps, and they are the
-block's supply pins. TopMetal2 is left to the chip. The first grid has TopMetal1 pairs every 100 um and Metal5 pairs
-every 50 um, and the strap widths are set from the first IR-drop run.
+The grid uses Metal1 rails along the standard-cell rows, Metal5 horizontal straps over the macro rows and TopMetal1
+vertical straps. The Metal5 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to
+them, with ``VDDARRAY!`` on the block's VDD. The TopMetal1 straps connect to the Metal5 straps and, in the logic band,
+straight down to the rails, and they are the block's supply pins. TopMetal2 is left to the chip. The grid builder could
+not place Metal5 straps parallel to the rails across the logic band (its channel repair failed), so the band has no
+Metal5 straps. The strap widths and pitches are those of the Galibier-WIS floorplan, Power grid.
 
 Static IR drop is judged from feed points where the chip's TopMetal2 straps would cross the TopMetal1 straps, at the
 pitch stated in the Galibier-WIS integration notes, Supply. The limit is 3% per rail, and this level takes the whole
@@ -321,12 +328,15 @@ Galibier-WIS design review found missing in R9. The feed delays below
 and the resulting ``shift`` means are estimates that the project's clock report replaces. That report gives insertion
 and skew in both modes at both corners, the difference between domain means in capture, and the skew schedule.
 
+The pcs_clk tree aims at 2.15 ns instead of the first plan's 2.0 ns. At 2.0 ns the far RX FIFO read branch could not
+be made late enough and ended 0.736 ns early of the mean, outside the tolerance of its offset.
+
 =========  ====================  ==================  =================
 Domain     ``func`` mean, slow   scan_clk feed       ``shift`` mean
 =========  ====================  ==================  =================
 tx_clk     2.2 ns                0.1 ns              2.3 ns
 rx_clk     2.2 ns                0.1 ns              2.3 ns
-pcs_clk    2.0 ns                0.35 ns             2.35 ns
+pcs_clk    2.15 ns               0.35 ns             2.5 ns
 hclk       1.5 ns                0.7 ns              2.2 ns
 =========  ====================  ==================  =================
 
