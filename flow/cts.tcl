@@ -28,7 +28,9 @@ set clocks {tx_clk rx_clk pcs_clk hclk}
 
 # Register means at slow that leave each tree room for its scan_clk feed. pcs_clk stands 0.15 ns above the
 # plan, because its far RX branch arrives about 1 ns after the mux and the routed tree comes out faster.
-set planned_mean {tx_clk 2.2 rx_clk 2.2 pcs_clk 2.15 hclk 1.5}
+# rx_clk aims 0.1 ns above the plan, because its wide tree loses about 0.13 ns once routed, which spread
+# the domain means in capture to 0.32 ns.
+set planned_mean {tx_clk 2.2 rx_clk 2.3 pcs_clk 2.15 hclk 1.5}
 
 # Skew schedule: offsets from the domain's mean at slow and fast
 set macro_offset {slow -0.9 fast -0.45}
