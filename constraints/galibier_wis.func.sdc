@@ -106,17 +106,25 @@ set_false_path -hold -from $async_resets
 set tx_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set rx_scan_in [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
 set hclk_scan_in [get_ports {scan_in[14] scan_in[15]}]
-set_input_delay {*}$tx_reference 1.0 $tx_scan_in
-set_input_delay {*}$rx_reference 1.0 $rx_scan_in
-set_input_delay {*}$pcs_reference 1.0 [get_ports {scan_in[13]}]
-set_input_delay {*}$ahb_reference 1.0 $hclk_scan_in
+set_input_delay {*}$tx_reference -max 1.0 $tx_scan_in
+set_input_delay {*}$tx_reference -min 0.0 $tx_scan_in
+set_input_delay {*}$rx_reference -max 1.0 $rx_scan_in
+set_input_delay {*}$rx_reference -min 0.0 $rx_scan_in
+set_input_delay {*}$pcs_reference -max 1.0 [get_ports {scan_in[13]}]
+set_input_delay {*}$pcs_reference -min 0.0 [get_ports {scan_in[13]}]
+set_input_delay {*}$ahb_reference -max 1.0 $hclk_scan_in
+set_input_delay {*}$ahb_reference -min 0.0 $hclk_scan_in
 set tx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set rx_scan_out [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
 set hclk_scan_out [get_ports {scan_out[14] scan_out[15]}]
-set_output_delay {*}$tx_reference 1.0 $tx_scan_out
-set_output_delay {*}$rx_reference 1.0 $rx_scan_out
-set_output_delay {*}$pcs_reference 1.0 [get_ports {scan_out[13]}]
-set_output_delay {*}$ahb_reference 1.0 $hclk_scan_out
+set_output_delay {*}$tx_reference -max 1.0 $tx_scan_out
+set_output_delay {*}$tx_reference -min 0.0 $tx_scan_out
+set_output_delay {*}$rx_reference -max 1.0 $rx_scan_out
+set_output_delay {*}$rx_reference -min 0.0 $rx_scan_out
+set_output_delay {*}$pcs_reference -max 1.0 [get_ports {scan_out[13]}]
+set_output_delay {*}$pcs_reference -min 0.0 [get_ports {scan_out[13]}]
+set_output_delay {*}$ahb_reference -max 1.0 $hclk_scan_out
+set_output_delay {*}$ahb_reference -min 0.0 $hclk_scan_out
 
 # Clock domain crossings
 # Every crossing goes through a synchroniser or a Gray-coded pointer, and pcs_clk and hclk share
