@@ -123,6 +123,7 @@ clean:
 FORCE:
 include scripts/checks.mk
 include flow/backend.mk
+include flow/views.mk
 include tools/equivalence.mk
 
 # Continuous integration

@@ -52,6 +52,15 @@ output_ns = [0.0, 1.0]
 [decks]
 extra_rules = false
 
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/galibier_wis/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/galibier_wis/views/*.lib"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
