@@ -1,10 +1,10 @@
 Runs
 ====
 
-Placement runs at the slow corner (1.08 V, 125 C), with scan flops, 5% derates and the pre-tree
-uncertainty (setup 3% of the period plus 0.3 ns, hold 0.05 plus 0.1 ns). Clocks are ideal, so
-hold figures before the tree only show the macro input hold that the skew schedule covers.
-Routing has not been run, so overflow and DRC counts are not available.
+Placement runs are timed at the slow corner (1.08 V, 125 C), with scan flops, 5% derates and the pre-tree
+uncertainty (setup 3% of the period plus 0.3 ns, hold 0.05 plus 0.1 ns). Clocks are ideal there, so hold figures
+before the tree only show the macro input hold that the skew schedule covers. Routed runs give the sign-off command's
+figures, worst over modes and corners, with its own extraction. A run that did not reach a stage says so.
 
 ====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
 Run   Stage          WNS tx / rx / pcs / hclk  TNS (ns)    Hold   Overflow    DRC        Cells        Area (util)
@@ -16,6 +16,11 @@ Run   Stage          WNS tx / rx / pcs / hclk  TNS (ns)    Hold   Overflow    DR
       placement      4.003                                                                           (54%)
 03    Detailed       0.468 / 2.155 / 6.338 /  0.0         -0.69  not routed  not run    62,929       2,122,668 um2
       placement      3.812                                                                           (53%)
+04    Synthesis      not placed               -           -      not routed  not run    53,812       1,859,197 um2
+      (36 offsets)                                                                                   (synthesis)
+05    Routed, whole  2.003 worst (func,       0.0         0.081  0           0          69,797       1,436,206 um2
+      sign-off       slow)                                                                           (55.4%)
 ====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
 
-
+Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
+one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
