@@ -6,21 +6,64 @@ uncertainty (setup 3% of the period plus 0.3 ns, hold 0.05 plus 0.1 ns). Clocks 
 before the tree only show the macro input hold that the skew schedule covers. Routed runs give the sign-off command's
 figures, worst over modes and corners, with its own extraction. A run that did not reach a stage says so.
 
-====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
-Run   Stage          WNS tx / rx / pcs / hclk  TNS (ns)    Hold   Overflow    DRC        Cells        Area (util)
-                     (ns)                                  (ns)
-====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
-01    Detailed       1.744 / 2.104 / 5.829 /  0.0         -0.75  not routed  not run    not recorded  2,122,959 um2
-      placement      3.446                                                                           (53%)
-02    Detailed       0.490 / 2.727 / 6.721 /  0.0         -0.70  not routed  not run    63,853       2,131,018 um2
-      placement      4.003                                                                           (54%)
-03    Detailed       0.468 / 2.155 / 6.338 /  0.0         -0.69  not routed  not run    62,929       2,122,668 um2
-      placement      3.812                                                                           (53%)
-04    Synthesis      not placed               -           -      not routed  not run    53,812       1,859,197 um2
-      (36 offsets)                                                                                   (synthesis)
-05    Routed, whole  2.003 worst (func,       0.0         0.081  0           0          69,797       1,436,206 um2
-      sign-off       slow)                                                                           (55.4%)
-====  =============  =======================  ==========  =====  ==========  =========  ===========  =================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 20 7 7 9 7 9 22
+
+   * - Run
+     - Stage
+     - WNS tx / rx / pcs / hclk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (utilisation)
+   * - 01
+     - Detailed placement
+     - 1.744 / 2.104 / 5.829 / 3.446
+     - 0.0
+     - -0.75
+     - not routed
+     - not run
+     - not recorded
+     - 2,122,959 um2 (53%)
+   * - 02
+     - Detailed placement
+     - 0.490 / 2.727 / 6.721 / 4.003
+     - 0.0
+     - -0.70
+     - not routed
+     - not run
+     - 63,853
+     - 2,131,018 um2 (54%)
+   * - 03
+     - Detailed placement
+     - 0.468 / 2.155 / 6.338 / 3.812
+     - 0.0
+     - -0.69
+     - not routed
+     - not run
+     - 62,929
+     - 2,122,668 um2 (53%)
+   * - 04
+     - Synthesis, 36 offsets
+     - not placed
+     - -
+     - -
+     - not routed
+     - not run
+     - 53,812
+     - 1,859,197 um2 (synthesis)
+   * - 05
+     - Routed, whole sign-off
+     - 2.003 worst (func, slow)
+     - 0.0
+     - 0.081
+     - 0
+     - 0
+     - 69,797
+     - 1,436,206 um2 of cells (55.4%)
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
