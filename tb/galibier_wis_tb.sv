@@ -156,6 +156,10 @@ module galibier_wis_tb;
     return 17280.0 * rx_period;
   endfunction
 
+  function automatic real tx_frame_ns();
+    return 17280.0 * tx_period;
+  endfunction
+
   // Clocks
   initial begin : tx_clock_source
     real edge_time;
@@ -314,7 +318,11 @@ module galibier_wis_tb;
     logic [71:0] mask;
     position = row * ROW_WORDS + column / 9;
     lane = column % 9;
-    mask = inject_masks.exists(position) ? inject_masks[position] : '0;
+    // Read the mask only behind exists(), because a read of a missing key in a conditional
+    // expression creates the entry with the simulator's start value
+    mask = '0;
+    if (inject_masks.exists(position))
+      mask = inject_masks[position];
     mask[71 - 8 * lane -: 8] |= bits;
     inject_masks[position] = mask;
   endfunction
@@ -830,6 +838,16 @@ module galibier_wis_tb;
     write_trace(REG_RX_J0_EXPECTED, 8'h20);
   endtask
 
+  // PLM-P from C2 33h against 1Ah, declared at the second status because INTEGRATION_SET is 2
+  task automatic check_label_mismatch();
+    logic [31:0] data;
+    real taken;
+    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 1 << PLM_P, 7.0, taken, "PLM-P with C2 33h against 1Ah");
+    read_register(REG_DEFECT_DECLARED, data);
+    if (data[PLM_P]) fail("PLM-P declared at the first status with the raw defect");
+    check_declared(PLM_P, 1, 1.2, "PLM-P declared");
+  endtask
+
   function automatic int full_m1_frames(int first);
     int count;
     count = 0;
@@ -849,6 +867,33 @@ module galibier_wis_tb;
     if (data[25:16] != 10'(value)) fail($sformatf("%s: pointer reads %0d, expected %0d", what, data[25:16], value));
   endtask
 
+  // Seven NDF enables in a row at the current pointer, where only an eighth enters LOP
+  task automatic check_ndf_run();
+    logic [31:0] data;
+    real taken;
+    int resyncs_before;
+    bit lost;
+    resyncs_before = rx_checker.resyncs;
+    write_register(REG_NDF_EVENTS, 0);
+    generator.ndf_value = generator.pointer;
+    generator.request_ndf = 7;
+    note($sformatf("seven NDF enables at pointer %0d", generator.pointer));
+
+    // Watch every receiver status until the last NDF frame has been reported
+    lost = 0;
+    while (generator.request_ndf > 0) begin
+      read_register(REG_DEFECT_RAW, data);
+      lost |= data[LOP_P] | data[AIS_P];
+      #(frame_ns() / 8.0);
+    end
+    poll_register(REG_NDF_EVENTS, 32'hFFFF_FFFF, 7, 1.5, taken, "NDF_EVENTS after seven NDF enables");
+    read_register(REG_DEFECT_RAW, data);
+    lost |= data[LOP_P] | data[AIS_P];
+    if (lost) fail("pointer left NORM during seven NDF enables");
+    expect_pointer(generator.pointer, "after seven NDF enables");
+    if (rx_checker.resyncs != resyncs_before) fail("payload lost its place with NDF at the current pointer");
+  endtask
+
   // Pointer interpreter, line and path defects, traces, slips (R8) and an error burst on generated frames
   task automatic test_receive();
     logic [31:0] data;
@@ -865,10 +910,10 @@ module galibier_wis_tb;
     logic [7:0] m1;
     logic [7:0] g1;
 
-    // Zeros first for LOS, then generated frames with J0 and J1 messages that start in frame 3
+    // Zeros first for LOS, then generated frames with J0 and J1 messages that start in frame 2
     for (int k = 0; k < 16; k++) begin
-      generator.j0_message[(k + 3) % 16] = trace_byte(8'h20, k);
-      generator.j1_message[(k + 3) % 16] = trace_byte(8'h30, k);
+      generator.j0_message[(k + 2) % 16] = trace_byte(8'h20, k);
+      generator.j1_message[(k + 2) % 16] = trace_byte(8'h30, k);
     end
     generator.g1 = 8'h08;
     generator.opening_ndf_frames = 2;
@@ -878,13 +923,13 @@ module galibier_wis_tb;
     released = $realtime;
     stop_transmit_clock();
     repeat (400) @(negedge rx_clk);
-    generator.restart(1);
+    generator.restart(521);
     line_mode = LINE_GENERATOR;
     write_register(REG_INTEGRATION_SET, 2);
     write_register(REG_INTEGRATION_CLEAR, 2);
     write_trace(REG_RX_J0_EXPECTED, 8'h20);
     write_trace(REG_RX_J1_EXPECTED, 8'h30);
-    note("generated frames with pointer 1, SPE from lane 3, G1 RDI-P, J0 and J1 messages, tx_clk stopped");
+    note("generated frames with pointer 521, J1 in row 8 from lane 6, G1 RDI-P, J0 and J1 messages, tx_clk stopped");
     while ($realtime - released < 1.05 * frame_ns()) #(frame_ns() / 16.0);
     read_register(REG_DEFECT_RAW, data);
     if (!data[LOS]) fail("no LOS after 400 all-zero words");
@@ -898,12 +943,12 @@ module galibier_wis_tb;
     note("K2 = 06h");
     wait_payload_synced(4, "receive");
     clear_counters();
-    poll_register(REG_RX_PATH, 32'h03FF_0000, 32'd1 << 16, 1.2, taken, "pointer 1 taken");
+    poll_register(REG_RX_PATH, 32'h03FF_0000, 32'd521 << 16, 1.2, taken, "pointer 521 taken");
 
-    // Increment to lane 6 after three steady frames in NORM; the generator holds it back until then
+    // Decrement to lane 3 after three steady frames in NORM; the generator holds it back until then
     if (generator.last_adjust_frame < generator.frame) generator.last_adjust_frame = generator.frame;
-    generator.request_increment = 1;
-    note("pointer increment requested");
+    generator.request_decrement = 1;
+    note("pointer decrement requested");
     poll_register(REG_DEFECT_RAW, 1 << RDI_L, 1 << RDI_L, 7.0, taken, "RDI-L");
     taken = ($realtime - k2_changed) / frame_ns();
     note($sformatf("RDI-L raw %.2f frames after K2 = 06h", taken));
@@ -912,8 +957,8 @@ module galibier_wis_tb;
     write_register(REG_DEFECT_STICKY, 1 << RDI_L);
     read_register(REG_DEFECT_STICKY, data);
     if (!data[RDI_L]) fail("DEFECT_STICKY RDI-L cleared by W1C while the defect is present");
-    poll_register(REG_POINTER_INCREMENTS, 32'hFFFF_FFFF, 1, 1.5, taken, "one increment");
-    expect_pointer(2, "after an increment");
+    poll_register(REG_POINTER_DECREMENTS, 32'hFFFF_FFFF, 1, 1.5, taken, "one decrement");
+    expect_pointer(520, "after a decrement");
 
     // RDI-P from G1 bit 3 since the pointer was taken
     poll_register(REG_DEFECT_RAW, 1 << RDI_P, 1 << RDI_P, 2.5, taken, "RDI-P after G1 bit 3");
@@ -932,23 +977,24 @@ module galibier_wis_tb;
       end
     join_none
 
-    // Decrement back to lane 3 four frames after the increment, with line AIS
-    generator.request_decrement = 1;
+    // Increment back to lane 6 four frames after the decrement, with line AIS
+    generator.request_increment = 1;
     generator.k2 = 8'h07;
-    note("pointer decrement, K2 = 07h, G1 without RDI-P");
-    poll_register(REG_POINTER_DECREMENTS, 32'hFFFF_FFFF, 1, 4.5, taken, "one decrement");
-    expect_pointer(1, "after a decrement");
+    note("pointer increment, K2 = 07h, G1 without RDI-P");
+    poll_register(REG_POINTER_INCREMENTS, 32'hFFFF_FFFF, 1, 4.5, taken, "one increment");
+    expect_pointer(521, "after an increment");
+
+    // J1 moves from row 8 into row 0 of the next frame, so one receiver status carries no J1 byte
+    // The J1 message is still whole, and the traces must be accepted on time below.
+    generator.request_increment = 1;
+    note("pointer increment to 522 across the frame boundary");
+    poll_register(REG_POINTER_INCREMENTS, 32'hFFFF_FFFF, 2, 4.5, taken, "second increment");
+    expect_pointer(522, "after the second increment");
     check_error_counters("generated frames through justifications");
     if (rx_checker.resyncs != 1) fail("payload lost its place during justifications");
 
-    // New data flag to lane 0
-    rx_checker.expect_restart(rx_model.payload.size());
-    generator.ndf_value = 0;
-    generator.request_ndf = 1;
-    note("new data flag to pointer 0");
-    poll_register(REG_NDF_EVENTS, 32'hFFFF_FFFF, 1, 2.5, taken, "NDF");
-    expect_pointer(0, "after NDF");
-    wait_payload_synced(1.0, "after NDF");
+    // Seven NDF enables in a row at the current pointer are each taken, and the payload runs on
+    check_ndf_run();
 
     // Errors in every frame while the receive clock runs far off the transmit clock, so that frames slip (R8)
     start_transmit_clock();
@@ -1014,22 +1060,27 @@ module galibier_wis_tb;
     fork
       check_error_burst();
       check_trace_mismatch();
+      check_label_mismatch();
     join
     stop_transmit_clock();
     poll_register(REG_RX_PATH, 32'hFF, 32'h33, 3.0, taken, "C2 33h accepted");
-    poll_register(REG_DEFECT_RAW, 1 << PLM_P, 1 << PLM_P, 1.6, taken, "PLM-P with C2 33h against 1Ah");
     write_register(REG_RX_C2_EXPECTED, 32'h33);
     poll_register(REG_DEFECT_RAW, 1 << PLM_P, 0, 1.6, taken, "PLM-P clear after RX_C2_EXPECTED follows");
+
+    // Expect the declared PLM-P to clear at the second status without it, as INTEGRATION_CLEAR is 2
+    read_register(REG_DEFECT_DECLARED, data);
+    if (!data[PLM_P]) fail("PLM-P cleared at the first status without the raw defect");
+    check_declared(PLM_P, 0, 1.2, "PLM-P cleared");
 
     // Three equal messages are accepted through the justifications, and TIM-L and TIM-P clear
     read_register(REG_DEFECT_RAW, data);
     if (!data[TIM_L] || !data[TIM_P]) fail("no TIM-L and TIM-P before the expected traces were accepted");
     poll_register(REG_RX_J1_ACCEPTED + 12, 32'hFFFF_FFFF, {trace_byte(8'h30, 12), trace_byte(8'h30, 13),
-                  trace_byte(8'h30, 14), trace_byte(8'h30, 15)}, 53.0 - ($realtime - released) / frame_ns(), taken,
+                  trace_byte(8'h30, 14), trace_byte(8'h30, 15)}, 52.0 - ($realtime - released) / frame_ns(), taken,
                   "J1 message accepted");
     taken = ($realtime - released) / frame_ns();
     note($sformatf("traces accepted %.2f frames after the start", taken));
-    if (taken < 49.5) fail("trace accepted before three whole messages");
+    if (taken < 48.5) fail("trace accepted before three whole messages");
     expect_trace(REG_RX_J0_ACCEPTED, 8'h20, "RX_J0_ACCEPTED");
     expect_trace(REG_RX_J1_ACCEPTED, 8'h30, "RX_J1_ACCEPTED");
     poll_register(REG_DEFECT_RAW, (1 << TIM_L) | (1 << TIM_P), 0, 1.2, taken, "TIM-L and TIM-P clear once accepted");
@@ -1041,6 +1092,20 @@ module galibier_wis_tb;
     start_pcs_clock();
     pcs_rst_n = 1;
     wait_payload_resumed(resyncs_before, 1.2, "after pcs_rst_n");
+
+    // New data flag forward to pointer 609 (J1 in row 1), with the payload running on
+    // The old SPE still reaches its own J1 in row 0 first, so B3 is closed twice in that frame.
+    clear_counters();
+    resyncs_before = rx_checker.resyncs;
+    generator.ndf_value = 609;
+    generator.request_ndf = 1;
+    note("new data flag to pointer 609");
+    poll_register(REG_NDF_EVENTS, 32'hFFFF_FFFF, 1, 2.5, taken, "NDF");
+    expect_pointer(609, "after NDF");
+    wait_frames(1.1);
+    check_error_counters("NDF to pointer 609");
+    if (!rx_checker.synced || rx_checker.resyncs != resyncs_before) fail("payload lost its place at the NDF to pointer 609");
+    clear_counters();
 
     // Path AIS; payload writing must stop
     rx_checker.all_ones_allowed = 1;
@@ -1074,15 +1139,15 @@ module galibier_wis_tb;
     logic [31:0] data;
     real taken;
     realtime released;
+    realtime stopped;
+    int first_frame;
+    int checked;
     int relocks_before;
     int resyncs_before;
-    logic [7:0] k2;
-    logic [7:0] m1;
-    logic [7:0] g1;
     pcs_valid_mode = VALID_OFF;
-    start_generator_ndf(522, released);
+    start_generator_ndf(609, released);
     stop_transmit_clock();
-    note("generated frames, tx_clk stopped");
+    note("generated frames with pointer 609, J1 in row 1, tx_clk stopped");
     check_framing(released, "resets");
 
     // Send 100 B2 errors in every frame from here on
@@ -1093,13 +1158,13 @@ module galibier_wis_tb;
     start_transmit_clock();
     while (!tx_checker.locked) @(negedge tx_clk);
 
-    // Receive reset shorter than a pcs_clk period, moving to bit offset 12
+    // Receive reset shorter than a pcs_clk period, moving to bit offset 20
     note("rx_rst_n pulse of 5 ns");
     resyncs_before = rx_checker.resyncs;
     rx_checker.expect_restart(rx_model.payload.size());
     relocks_before = tx_checker.relocks;
     rx_rst_n = 0;
-    bit_offset = 12;
+    bit_offset = 20;
     #(5.0);
     rx_rst_n = 1;
     released = $realtime;
@@ -1127,14 +1192,27 @@ module galibier_wis_tb;
     // Stop rx_clk with errors flowing (R7)
     note("rx_clk stopped");
     rx_clock_enable = 0;
+    stopped = $realtime;
+    first_frame = tx_checker.frame_time.size();
     poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 3.5, taken, "R7: LOS with rx_clk stopped");
     note($sformatf("LOS %.2f frames after rx_clk stopped", taken));
     if (taken < 0.95) fail("LOS before two frame times without receiver status");
-    wait_tx_frames(2);
-    g1 = last_g1();
-    if (last_k2() != 8'h06) fail("R7: no RDI-L in K2 with rx_clk stopped");
-    if (last_m1() != 0) fail("R7: M1 not zero with rx_clk stopped");
-    if (g1[7:3] != 5'b00001) fail($sformatf("R7: G1 %h with rx_clk stopped, expected RDI-P and zero REI-P", g1));
+
+    // Check every transmit frame that starts three frame times after rx_clk stopped for RDI-L, RDI-P and zero REI
+    checked = 0;
+    while (checked == 0) begin
+      wait_tx_frames(1);
+      checked = 0;
+      for (int i = first_frame; i < tx_checker.frame_time.size(); i++) begin
+        if (tx_checker.frame_time[i] - tx_frame_ns() < stopped + 3.1 * tx_frame_ns()) continue;
+        checked++;
+        if (tx_checker.frame_k2[i] != 8'h06) fail($sformatf("R7: K2 %h in frame %0d with rx_clk stopped", tx_checker.frame_k2[i], i));
+        if (tx_checker.frame_m1[i] != 0) fail($sformatf("R7: M1 %0d in frame %0d with rx_clk stopped", tx_checker.frame_m1[i], i));
+        if (tx_checker.frame_g1[i][7:3] != 5'b00001)
+          fail($sformatf("R7: G1 %h in frame %0d with rx_clk stopped, expected RDI-P and zero REI-P", tx_checker.frame_g1[i], i));
+      end
+    end
+    note($sformatf("%0d transmit frames checked with rx_clk stopped", checked));
     if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place before rx_clk stopped");
 
     // Restart it; the generator pauses with the clock, so the payload must continue
@@ -1145,6 +1223,11 @@ module galibier_wis_tb;
     wait_tx_frames(2);
     if (last_k2() != 8'h00) fail("RDI-L still sent after rx_clk returned");
     if (rx_checker.resyncs != resyncs_before) fail("received payload lost its place across the stopped rx_clk");
+
+    // The errors are all in the line overhead, so the path overhead from J1 in row 1 on reads clean
+    expect_pointer(609, "after rx_clk returned");
+    expect_register(REG_B3_ERRORS, 0, "B3_ERRORS with J1 in row 1");
+    expect_register(REG_REI_P, 0, "REI_P with J1 in row 1");
   endtask
 
   bit transmit_done;

@@ -172,7 +172,7 @@ package wis_model_pkg;
     int pointer = 522;
     bit request_increment;
     bit request_decrement;
-    bit request_ndf;
+    int request_ndf;
     int ndf_value;
     bit ais_path;
     bit invalid_pointer;
@@ -279,11 +279,11 @@ package wis_model_pkg;
         frame_pointer_word = 16'hFFFF;
       end else if (invalid_pointer) begin
         frame_pointer_word = pointer_word(NDF_NORMAL, 10'(1000 + frame % 20));
-      end else if (request_ndf) begin
+      end else if (request_ndf > 0) begin
         pointer = ndf_value;
         j1_offset = ndf_value;
         frame_pointer_word = pointer_word(NDF_ENABLED, 10'(ndf_value));
-        request_ndf = 0;
+        request_ndf--;
         ndf_taken++;
         last_adjust_frame = frame;
       end else if (frame < opening_ndf_frames) begin
