@@ -3,8 +3,9 @@ Galibier-WIS design review
 
 The plan was reviewed against the Galibier-WIS hand-off sheet before design work started. Each finding was shown
 with a concrete failing case, and the plan was fixed for every one. R1 to R11 come from the first review. S1 to S4
-come from a second review of the revised plan. No test or run has been made yet, so every entry in the last column is
-planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
+come from a second review of the revised plan. A run named ``test=...`` is a testbench run chosen by that plusarg. Each
+of those runs passes on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist.
+The layout figures come from the whole sign-off runs and the project's own reports on the finished layout.
 
 .. list-table::
    :header-rows: 1
@@ -20,15 +21,14 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
        Gb/s out. The TX FIFO filled 78.9 us after start and entries were overwritten.
      - Serious
      - Ready also drops when the write-side level reaches 248, which is 256 less the 8 words in flight.
-     - Planned: ``test=workload`` and ``test=transmit``, with valid held high and the bound on bits taken but not
-       yet sent
+     - ``test=workload`` and ``test=transmit``, with valid held high and the bound on bits taken but not yet sent
    * - R2
      - The Gray write pointer advanced two pcs_clk stages before the macro's write edge. At slow, B_CLK read an entry
        3.2 ns before A_CLK wrote it.
      - Serious
      - Each FIFO publishes its write pointer from the stage that writes the macro, after the write edge.
-     - Planned: ``test=transmit`` on a jittered pcs_clk, and in every run the check that no payload byte leaves
-       before its transfer could have been written and synchronised
+     - ``test=transmit`` on a jittered pcs_clk, and in every run the check that no payload byte leaves before its
+       transfer could have been written and synchronised
    * - R3
      - Payload resumed on the first word after the FIFO ran empty. Because drain (1.2442 B/ns) and supply
        (1.25 B/ns) are almost equal within a row, fill bytes were spliced into the 66b stream in 200 of 208 start
@@ -36,81 +36,83 @@ planned. A run named ``test=...`` is a testbench run chosen by that plusarg.
      - Minor
      - Payload starts and restarts only at word 71 of a row with at least 16 words in the FIFO. Underflow is counted
        only after a start.
-     - Planned: ``test=transmit``, every payload byte checked, and ``test=workload`` without underflows
+     - ``test=transmit``, every payload byte checked, and ``test=workload`` without underflows
    * - R4
      - The underflow count lives on tx_clk and no crossing took it to hclk, so no register could show it.
      - Minor
      - A per-frame status handshake from tx_clk to hclk.
-     - Planned: ``test=transmit``, ``TX_UNDERFLOWS`` read back and cleared at random phases
+     - ``test=transmit``, ``TX_UNDERFLOWS`` read back and cleared at random phases
    * - R5
      - A 5 ns tx_rst_n pulse with write pointer 300 and read pointer 50 reset the reader at once while the writer saw
        the flush much later or never. The reader ran ahead over stale words.
      - Serious
      - A flushing flag on each side, set by its reset and cleared only by the other side's synchronised acknowledge.
        Reader empty, writer full and pointer copies at zero while it is set.
-     - Planned: ``test=transmit`` and ``test=resets``, pulses shorter than the other clock's period on each side,
-       data checked after
+     - ``test=transmit`` and ``test=resets``, pulses shorter than the other clock's period on each side, data
+       checked after
    * - R6
      - With a resynchronised hresetn, an AHB write in the first hclk cycle after release completed with OKAY but
        was dropped.
      - Serious
      - The AHB front end takes hresetn directly, timed as an hclk input with recovery and removal.
-     - Planned: ``test=resets``, an access in the first cycle after hresetn
+     - ``test=resets``, an access in the first cycle after hresetn
    * - R7
      - With rx_clk stopped the framer froze in frame, K2 never carried RDI-L and M1 repeated its last count.
      - Serious
      - The hclk side raises LOS after two frame times without receiver status. The transmitter sends RDI-L and zero
        REI after two of its frames without an update.
-     - Planned: ``test=resets``, LOS, K2 and M1 with rx_clk stopped
+     - ``test=resets``, LOS, K2, M1 and G1 in every frame with rx_clk stopped
    * - R8
      - At +20 ppm the receiver gains a frame every 6.25 s. Two counts arrived before one insertion and one was lost,
        so the far end's REI-L total drifted by 100 per slip at 100 errors a frame.
      - Serious
      - The transmitter keeps a pending sum. Each count is added, each insertion sends the sum capped at the field's
        maximum and subtracts what it sent.
-     - Planned: ``test=receive``, far-end REI totals with rx_clk 40% slow and 30% fast
+     - ``test=receive``, far-end REI totals with rx_clk 40% slow and 30% fast
    * - R9
      - scan_clk entered on the west edge and travelled about 2.2 mm to the tree roots. Registers at 2.5 ns in func
        reached about 2.9 ns in shift against the 2.7 ns limit, and skew exceeded 0.6 ns.
      - Serious
-     - scan_clk enters at the south centre. The func register means (2.2 ns tx and rx, 2.0 ns pcs, 1.5 ns hclk)
-       leave room for each tree's feed.
-     - Planned: the clock report, insertion and skew in both modes at both corners
+     - scan_clk enters at the south centre. The func register means (aimed at 2.2 ns tx, 2.3 ns rx, 2.15 ns pcs
+       and 1.5 ns hclk) leave room for each tree's feed.
+     - The clock report on the finished layout: at most 2.41 ns of insertion (shift, slow, pcs_clk) and 0.10 ns of
+       skew, both modes at both corners
    * - R10
      - A core sized from plain flops (49.0 um2) at 52% reached 57.6% once 11,200 flops became scan flops (63.5 um2).
      - Serious
      - The outline counts every flop at its scan flop's area, plus the macros, at 52%.
-     - Planned: the floorplan check in CI on placed utilisation
+     - The floorplan check in CI: 52.0% at the floorplan, 53.3% placed
    * - R11
      - With A_CLK 0.5 ns early and the local flop at the mean, A_DIN hold at slow failed by about 0.3 ns after
        derate. The read port passed only at its plan and failed 0.15 ns later.
      - Minor
      - All eight macro clock pins at −0.9 ns slow and −0.45 ns fast, with hold and setup checked at both ends of the
        ±0.15 ns tolerance.
-     - Planned: hold at both corners after CTS and the skew schedule report, planned against measured
+     - Sign-off hold at both corners (worst +0.081 ns) and the skew schedule in the clock report, every group within
+       its tolerance. Timing with each offset at either end of the tolerance was not run.
    * - S1
      - B2 was defined over the whole frame. The XOR of A1 (F6h), A2 (28h) and Z0 (CCh) is 12h, two bits, so a
        standard peer, which leaves the section overhead out, would count two errors in each of at least 191 B2 bytes,
        382 or more in every clean frame. Loopback against the design itself hides this.
      - Serious
      - B2 excludes columns 0 to 575 of rows 0 to 2 and is taken before scrambling.
-     - Planned: ``test=receive``, generated frames whose B2 the testbench computes on its own
+     - ``test=receive``, generated frames whose B2 the testbench computes on its own
    * - S2
      - The pending REI-L sum had no bound. 600 errors a frame for 8,000 frames left 2.76 M pending, so M1 sent 255
        for 1.35 s after the line recovered, and a 16-bit sum wrapped.
      - Serious
      - Each arriving count is capped at the field's maximum and the pending sum saturates at twice that maximum.
-     - Planned: ``test=receive``, three frames of 406 B2 errors followed by clean frames
+     - ``test=receive``, three frames of 406 B2 errors followed by clean frames
    * - S3
      - Scan capture was never timed, since func treats the domains as asynchronous and shift holds scan_en at 1. A
        tx_clk flop at 1.9 ns feeding a pcs_clk synchroniser at 2.7 ns through a 0.5 ns path fails hold in capture.
      - Serious
      - A capture timing run (test_mode 1, scan_en 0, scan_clk in every domain) closed for setup and hold, paths
        between domains included, with domain means within 0.3 ns of each other.
-     - Planned: the capture timing script at both corners
+     - The capture timing script on the finished layout: hold +0.049 ns at fast, domain means within 0.198 ns
    * - S4
      - If a configuration register used a synchronised reset, a write accepted in the first hclk cycle after
        hresetn could be lost.
      - Serious
      - Every hclk register that a bus write can reach is reset directly by hresetn.
-     - Planned: ``test=resets``, a write of a non-default value in the first cycle after hresetn, then read back
+     - ``test=resets``, a write of a non-default value in the first cycle after hresetn, then read back

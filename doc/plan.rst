@@ -446,40 +446,31 @@ Verification
 The interface specification and a SystemVerilog reference model come before the RTL. The model builds the transmit
 line stream from the payload and configuration, computes B1, B2 and B3 independently of the RTL, and takes the
 received line stream back to payload, defects and counter values. The self-checking testbench is written from the
-specification by someone other than the RTL's author. It runs in at most 12 runs of under 40 s together, each chosen
-by a ``+test=`` plusarg.
+specification by someone other than the RTL's author. Its four runs, each chosen by a ``+test=`` plusarg, take
+about 25 to 32 s together in the sign-off simulator. Phases that drive the line from the model's frame generator stop
+the clocks they do not need, which keeps the receive checks within that time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 82
 
    * - Run
      - What it covers
    * - ``test=workload``
-     - Sustained loopback of at least six frames after lock with ``pcs_tx_valid`` held high, every payload byte checked,
-       the four figures printed, activity for power
-   * - ``test=framing``
-     - Framing at random bit offsets, OOF, LOF and LOS, reframing time
-   * - ``test=parity``
-     - B1, B2 and B3 errors, REI-L and REI-P, a frame whose B2 the bench computes on its own, several frames above 255
-       B2 errors followed by clean frames
-   * - ``test=pointer``
-     - Increments, decrements, NDF, AIS-P and LOP-P, payload across justifications
-   * - ``test=defects``
-     - Every defect with short programmed integration times, trace and C2 acceptance, PLM and TIM
+     - Sustained loopback of at least six frames after lock with ``pcs_tx_valid`` held high, every payload byte
+       checked, the four figures printed, activity for power
+   * - ``test=receive``
+     - Generated frames at several bit offsets and SPE start lanes: framing time, OOF after a bit slip, B1, B2 and B3
+       errors with REI-L and REI-P, three frames above 255 B2 errors followed by clean frames, a frame whose B2 the
+       bench computes on its own, increments, decrements, NDF runs, AIS-P, LOP-P, trace and C2 acceptance with TIM and
+       PLM, RDI-P from the far end, rx_clk slips at 40% slow and 30% fast with the far-end REI totals
    * - ``test=resets``
-     - Each reset alone in mid-traffic, pulses shorter than the other side's clock period, an access in the first
-       cycle after each reset ends (after ``hresetn``, a write of a non-default value read back)
-   * - ``test=rx_clock_stop``
-     - rx_clk stopped in mid-traffic, LOS at the hclk side, RDI-L and zero REI from the transmitter
-   * - ``test=rx_slip``
-     - An rx_clk offset large enough to slip frames, far-end REI totals
-   * - ``test=registers``
-     - Register map, reset values, counter and W1C collisions, configuration handshake
-   * - ``test=fifo_stress``
-     - PCS valid held high, random clock phases, the read-after-write assertion on both FIFOs
-   * - ``test=underflow``
-     - Payload start rule, forced underflow and restart, ``TX_UNDERFLOWS`` read back
+     - rx_rst_n and hresetn alone in mid-traffic, a write of a non-default value in the first cycle after hresetn,
+       rx_clk stopped in mid-traffic with LOS at the hclk side and RDI-L, zero M1 and RDI-P in every transmitted frame
+   * - ``test=transmit``
+     - Payload start and forced underflows with ``TX_UNDERFLOWS``, random valid on a jittered pcs_clk, counter read
+       and clear collisions, C2 writes during a frame, pcs_rst_n and tx_rst_n pulses shorter than the other side's
+       clock period, tx_rst_n held (TX_INACTIVE), LOS and LOF timing
 
 Besides the testbench, the sign-off run covers the testbench on RTL and netlists, mutants from the first landing
 whose testbench passes (surviving mutants get better tests), coverage from RTL freeze on, equivalence, crossings,
@@ -490,5 +481,16 @@ clock report with the skew schedule, and the floorplan and scan check in CI.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. After freeze, an RTL change needs a reason from a report, a review or a failing
-test, and the core outline joins the limits of the sign-off configuration at that point.
+The RTL is frozen at commit fb4f13a, the last that changed ``rtl/``. From here on an RTL change needs a reason from
+a report, a review or a failing test, and it is made as an ECO with its own sign-off configuration.
+
+The outline that 52% utilisation gives from the first netlist joins the sign-off configuration as goals on the die.
+
+==================  =====================
+Item                Frozen value
+==================  =====================
+Die                 4,006.08 x 1,013.04 um
+Die area            4,058,319 um2
+Core                3,990.72 x 997.92 um
+Core area           3,982,419 um2
+==================  =====================

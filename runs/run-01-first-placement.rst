@@ -2,7 +2,7 @@ Run 01: first placement of the full netlist
 ===========================================
 
 The first netlist of the full RTL had 54,032 cells and 14,310 registers, against about 31,000
-instances and 11,200 flops in the plan. The outline was recomputed from it (``doc/floorplan.rst``)
+instances and 11,200 flops in the plan. The outline was recomputed from it (Galibier-WIS floorplan, Outline)
 to a core of 3,990.72 x 997.92 um at 52.0%, and the flow ran through detailed placement in about
 30 seconds.
 
