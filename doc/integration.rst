@@ -119,7 +119,7 @@ effects given in the Galibier-WIS interface, Resets. ``test_mode`` holds all fou
 Supply
 ------
 
-The supply pins are the TopMetal1 vertical straps, VDD and VSS in pairs every 100 um along the strip. The macros'
+The supply pins are the TopMetal1 vertical straps, 4 um wide, one VDD and one VSS in every 75.6 um along the strip. The macros'
 array supply is connected to VDD inside the block. Connect the straps from your TopMetal2 grid.
 
 The static IR-drop figures of the block assume your TopMetal2 straps cross its TopMetal1 straps every 100 um, with a
@@ -130,13 +130,13 @@ invalidates the block's figures.
 Test
 ----
 
-The block has full scan with 16 muxed-D chains. Each chain stays within one clock domain and holds about 700 flops
+The block has full scan with 16 muxed-D chains. Each chain stays within one clock domain and holds 860 to 1,097 flops
 (the delivered scan report gives the exact lengths). To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock
 ``scan_clk``. To capture, hold ``test_mode`` at 1, drop ``scan_en`` to 0 for one scan_clk edge and raise it again.
 ``scan_en`` must be stable for one scan_clk period around every capture edge. While ``test_mode`` is high the
 functional ports are driven and strobed on scan_clk with the same 10.0 ns budgets as the scan ports. In functional mode
-hold ``test_mode`` and ``scan_en`` at 0, and ``scan_out`` is then low. Capture timing, including the paths between the four functional
-domains, is closed inside the block.
+hold ``test_mode`` and ``scan_en`` at 0. ``scan_out`` then follows the last flop of each chain and carries no
+meaning. Capture timing, including the paths between the four functional domains, is closed inside the block.
 
 Hand-off views
 --------------
@@ -146,9 +146,9 @@ View                          Contents
 ============================  ========================================================================================
 GDS                           Full layout, macros merged
 LEF                           Abstract with pins, obstructions and the TopMetal1 supply straps
-Liberty                       Timing model for ``func`` and ``shift``, each at slow (1.08 V, 125 °C) and fast (1.32 V)
+Liberty                       Timing model for ``func`` and ``shift``, each at slow, typical and fast
 Netlist                       Routed netlist with scan and clock trees
-SPEF                          Parasitics of the routed block, slow and fast
+SPEF                          Parasitics of the routed block, slow, typical and fast
 SDC                           Constraints of ``func`` and ``shift``
 Pin order                     Every pin with its edge, layer and position
 Skew schedule                 Every macro clock pin group and loop register group, planned and measured offset at

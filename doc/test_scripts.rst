@@ -101,8 +101,9 @@ is unknown with the clocks stopped and becomes known at the first pcs_clk edge u
 Last results
 ------------
 
-The results below are from the netlist of the flow through detailed placement (62,929 cells, 14,327 scan flops,
-netlist sha256 ``2812cae49f10``), run with ``--threads 4``.
+The results below are from the netlist of the finished layout of commit e9fd7b8 (``CHECK_STEP=final``, 14,313 scan
+flops, netlist sha256 ``621a1247cb96``), run with ``--threads 4``. The self-tests ran on the netlist of the legal
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -113,18 +114,18 @@ netlist sha256 ``2812cae49f10``), run with ``--threads 4``.
      - Notes
    * - ``scan-shift``
      - PASS
-     - 16 chains, every length as reported, 3 s
+     - 16 chains, every length as reported
    * - ``scan-shift-selftest``
      - PASS
-     - Chain 7 shows no marker and 2,339 mismatches, the other 15 pass
+     - Chain 7 shows no marker, the other 15 pass
    * - ``four-state``
-     - FAIL
-     - ``scan_out[3]`` and ``scan_out[5]`` unknown after release, 7 s
+     - PASS
+     - Every judged output known from the first phase on, 26,880 tx_clk cycles after release
    * - ``four-state-selftest``
      - PASS
      - ``pcs_tx_ready`` unknown with the clocks stopped
 
-.. list-table:: Chain lengths
+.. list-table:: Chain lengths on the finished layout
    :header-rows: 1
    :widths: 12 16 20 20
 
@@ -134,39 +135,61 @@ netlist sha256 ``2812cae49f10``), run with ``--threads 4``.
      - Measured
    * - 0 to 4
      - tx_clk
-     - 863 each
-     - 863 each
+     - 865 each
+     - 865 each
    * - 5
      - tx_clk
-     - 861
-     - 861
+     - 860
+     - 860
    * - 6 to 11
      - rx_clk
-     - 870 each
-     - 870 each
+     - 865 each
+     - 865 each
    * - 12
      - rx_clk
-     - 864
-     - 864
+     - 862
+     - 862
    * - 13
      - pcs_clk
-     - 873
-     - 873
+     - 882
+     - 882
    * - 14, 15
      - hclk
      - 1,097 each
      - 1,097 each
 
-In the four-state run every other judged output was known in every sample from the first phase on, and so were the
-two data outputs. Chains 3 and 5 end on ``u_tx_fifo.captured_data[62]`` and ``[127]``. These registers load the TX
-FIFO macros' read data on every tx_clk cycle once the reset is released, and since no word has been written the macro
-outputs are unknown (their power-up state on silicon). The synthesized netlist, in which ``scan_out`` is tied low,
-passes the same bench. The check will pass once every chain ends on a flop that the reset clears and that does not load
-from a macro, or once ``scan_out`` is gated by ``test_mode``.
+An earlier placement ended chains 3 and 5 on ``u_tx_fifo.captured_data`` flops, which load the TX FIFO macros' read
+data on every cycle and so stay unknown while nothing has been written. ``scan_out`` was then unknown after reset. The
+stitching now passes over any flop whose data input comes from a macro output when it picks the last flop of a chain.
+
+Layout reports
+--------------
+
+Three scripts read the finished layout with extracted parasitics at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Target
+     - What it checks
+     - Last result (e9fd7b8)
+   * - ``make reports``
+     - Insertion delay at every sink (at most 2.7 ns) and skew among unscheduled sinks (at most 0.6 ns) per domain
+       in both modes, domain means in capture within 0.3 ns, every scheduled group within 0.15 ns of its plan, and
+       hold cells at most 8% of the standard-cell area
+     - PASS, 2.41 ns, 0.10 ns, 0.198 ns, 0.53%
+   * - ``make capture-timing``
+     - Setup and hold of the capture pulse, with scan_clk clocking every domain and ``scan_en`` low, paths between
+       domains included
+     - PASS, hold +0.049 ns at fast
+   * - ``make reports-test``, ``make capture-timing-test``
+     - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%) or 1 ns more hold uncertainty
+     - PASS, each refused
 
 Not covered
 -----------
 
-Capture mode and the coverage of a test pattern set are not simulated. Both benches run without timing, so shift
-timing is left to the sign-off timing of the shift mode. The netlists after the clock tree and after routing are not
-part of these targets yet.
+Capture mode is timed but not simulated, and no test pattern set or its fault coverage is produced. Both benches run
+without timing, so shift timing is left to the sign-off timing of the shift mode. Timing with each scheduled offset
+at either end of its tolerance, which the plan asks for, has not been run.
