@@ -110,12 +110,19 @@ def main():
                            member)
         print(f"netlist fault: scan input of {name} cut, chain {chain} position {position}")
 
-    # Free one output flop from its reset
+    # Free one output flop from its reset, following the port buffer back to the flop
     if arguments.free_reset:
         port = arguments.free_reset
+        net = port
+        for _ in range(4):
+            buffers = [statement for statement in statements
+                       if re.match(r"\s*sg13g2_buf_", statement) and connection(statement, "X") == net]
+            if len(buffers) != 1:
+                break
+            net = connection(buffers[0], "A")
         name = replace_pin(statements,
                            lambda statement: re.match(r"\s*sg13g2_s?dfrbpq_", statement) is not None
-                           and f".Q({port})" in statement,
+                           and connection(statement, "Q") == net,
                            "RESET_B", "1'b1", f"a flop driving {port}")
         print(f"netlist fault: reset of {name}, which drives {port}, tied inactive")
 
