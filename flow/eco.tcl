@@ -234,6 +234,37 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
 }
 puts "eco: $left delay cells put in front of pins that hold repair left"
 
+# Give each macro input the hold that it needs with its clock pin at the late end of the tolerance.
+# A clock pin that moves later by d takes d off the hold slack of every input on its port, while those
+# inputs have several ns of setup slack, so a delay cell in front of each short one costs nothing.
+set tolerance 0.15
+set hold_guard 0.02
+set macro_ports {
+    u_tx_fifo.* B tx_clk
+    u_tx_fifo.* A pcs_clk
+    u_rx_fifo.* A rx_clk
+    u_rx_fifo.* B pcs_clk
+}
+set guarded 0
+foreach {pattern port clock} $macro_ports {
+    set macros [get_cells -filter "ref_name == $sram_master" $pattern]
+    set clock_pins [get_pins -of_objects $macros -filter "name == ${port}_CLK"]
+    set inputs [get_pins -of_objects $macros -filter "direction == input && name =~ ${port}_* && name != ${port}_CLK"]
+    foreach corner {slow fast} {
+        set mean [domain_mean $clock $corner]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $clock_pins {expr {[arrival $pin $corner] - $mean}}]]
+        set needed [expr {[dict get $macro_offset $corner] + $tolerance - $earliest + $hold_guard}]
+        foreach path [find_timing_paths -scenes $corner -path_delay min -to $inputs -slack_max $needed \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [$path pin]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -buffer_name eco_macro_hold \
+                -net_name eco_macro_hold_net
+            incr guarded
+        }
+    }
+}
+puts "eco: $guarded delay cells put in front of macro inputs for the late end of the tolerance"
+
 # Legalise only what the edits added or resized, with every other cell held in place
 set changed {}
 set held {}
