@@ -145,14 +145,28 @@ ci-layout:
 	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test schedule-margin-test
 
 # Scan capture, with scan_clk in every domain, which neither sign-off mode times
-CAPTURE_STEP ?= final
+CAPTURE_STEP ?= eco
 .PHONY: capture-timing capture-timing-test
 capture-timing: $(BUILD)/$(CAPTURE_STEP).odb
 	@CAPTURE_STEP=$(CAPTURE_STEP) $(call layout,scripts/capture_timing.tcl) > $(LOGS)/capture_timing.log 2>&1; status=$$?; \
 	    grep '^capture timing' $(LOGS)/capture_timing.log; exit $$status
+
+# Hold and setup at the macros with each clock pin moved to either end of its tolerance
+.PHONY: schedule-margin schedule-margin-test
+schedule-margin: $(BUILD)/$(CAPTURE_STEP).odb
+	@MARGIN_STEP=$(CAPTURE_STEP) $(call layout,scripts/schedule_margin.tcl) > $(LOGS)/schedule_margin.log 2>&1; status=$$?; \
+	    grep -E '^(schedule margin|group|[tr]x_fifo)' $(LOGS)/schedule_margin.log; exit $$status
+
+# A tolerance of 1 ns must leave too little slack
+schedule-margin-test: $(BUILD)/$(CAPTURE_STEP).odb
+	@echo "schedule-margin-test: expecting failures with a tolerance of 1 ns"
+	@if MARGIN_STEP=$(CAPTURE_STEP) OFFSET_TOLERANCE=1.0 $(call layout,scripts/schedule_margin.tcl) > $(LOGS)/schedule_margin_test.log 2>&1; then \
+	    echo "schedule-margin-test: FAIL, the margins passed"; exit 1; \
+	fi; grep '^schedule margin' $(LOGS)/schedule_margin_test.log
+	@echo "schedule-margin-test: PASS, the out-of-reach tolerance was refused"
 
 # A hold uncertainty of 1 ns more must make capture fail
 capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
@@ -164,8 +178,8 @@ capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
 signoff:
-	$(MAKE) finish
+	$(MAKE) eco
 	$(MAKE) views
-	$(MAKE) check-floorplan reports capture-timing
-	$(MAKE) scan-shift four-state equiv CHECK_STEP=final
+	$(MAKE) check-floorplan reports capture-timing schedule-margin
+	$(MAKE) scan-shift four-state equiv CHECK_STEP=eco
 	signoff run signoff/galibier_wis.toml

@@ -6,7 +6,7 @@ KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYER_COLOURS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
-REPORT_STEP ?= final
+REPORT_STEP ?= eco
 
 .PHONY: cts route finish eco reports reports-test
 

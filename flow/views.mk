@@ -1,7 +1,7 @@
 # Galibier-WIS hand-off views
 
 VIEWS := $(BUILD)/views
-VIEW_STEP ?= final
+VIEW_STEP ?= eco
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast

@@ -5,7 +5,8 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "final"
+# The ECO stage's layout is the one signed off and handed over; -D layout=final judges the routed layout before it
+layout = "eco"
 
 [files]
 synth = "build/galibier_wis/synth/galibier_wis.v"
@@ -137,3 +138,15 @@ from = ["pcs_rst_n"]
 to = ["u_pcs_reset_sync.stage"]
 modes = ["func"]
 reason = "asserted at once and released through the pcs_clk reset synchroniser"
+
+# Outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 4006.08
+max = 4006.08
+
+[[goal]]
+figure = "die_height_um"
+min = 1013.04
+max = 1013.04
+
