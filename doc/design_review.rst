@@ -88,8 +88,9 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Minor
      - All eight macro clock pins at −0.9 ns slow and −0.45 ns fast, with hold and setup checked at both ends of the
        ±0.15 ns tolerance.
-     - Sign-off hold at both corners (worst +0.081 ns) and the skew schedule in the clock report, every group within
-       its tolerance. Timing with each offset at either end of the tolerance was not run.
+     - Sign-off hold at both corners and the skew schedule in the clock report, every group within its tolerance.
+       The schedule margin script times every macro with its clock pins at either end of the tolerance, which found
+       the RX FIFO write inputs short of hold and led to the ECO's delay cells.
    * - S1
      - B2 was defined over the whole frame. The XOR of A1 (F6h), A2 (28h) and Z0 (CCh) is 12h, two bits, so a
        standard peer, which leaves the section overhead out, would count two errors in each of at least 191 B2 bytes,

@@ -165,7 +165,7 @@ stitching now passes over any flop whose data input comes from a macro output wh
 Layout reports
 --------------
 
-Three scripts read the finished layout with extracted parasitics at the slow and fast corners.
+Four scripts read the finished layout with extracted parasitics at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +183,17 @@ Three scripts read the finished layout with extracted parasitics at the slow and
      - Setup and hold of the capture pulse, with scan_clk clocking every domain and ``scan_en`` low, paths between
        domains included
      - PASS, hold +0.049 ns at fast
-   * - ``make reports-test``, ``make capture-timing-test``
-     - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%) or 1 ns more hold uncertainty
+   * - ``make schedule-margin``
+     - Hold and setup into and out of every macro with its clock pins moved to either end of the 0.15 ns tolerance,
+       at both corners
+     - PASS on the ECO's layout, after the ECO's delay cells at the RX FIFO write inputs
+   * - ``make reports-test``, ``make capture-timing-test``, ``make schedule-margin-test``
+     - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%, a 1 ns tolerance) or 1 ns more
+       hold uncertainty
      - PASS, each refused
 
 Not covered
 -----------
 
 Capture mode is timed but not simulated, and no test pattern set or its fault coverage is produced. Both benches run
-without timing, so shift timing is left to the sign-off timing of the shift mode. Timing with each scheduled offset
-at either end of its tolerance, which the plan asks for, has not been run.
+without timing, so shift timing is left to the sign-off timing of the shift mode.

@@ -64,6 +64,15 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0
      - 69,797
      - 1,436,206 um2 of cells (55.4%)
+   * - 06
+     - ECO for the schedule's tolerance
+     - 1.841 worst (func, slow)
+     - 0.0
+     - 0.087
+     - 0
+     - not judged
+     - not recorded
+     - 1,438,627 um2 of cells
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
