@@ -176,10 +176,13 @@ capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	fi; grep '^capture timing' $(LOGS)/capture_timing_test.log
 	@echo "capture-timing-test: PASS, the extra hold uncertainty was refused"
 
+# Cores of the whole sign-off run
+SIGNOFF_JOBS ?= 8
+
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) check-floorplan reports capture-timing schedule-margin
 	$(MAKE) scan-shift four-state equiv CHECK_STEP=eco
-	signoff run signoff/galibier_wis.toml
+	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) --record
