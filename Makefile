@@ -176,9 +176,6 @@ capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	fi; grep '^capture timing' $(LOGS)/capture_timing_test.log
 	@echo "capture-timing-test: PASS, the extra hold uncertainty was refused"
 
-# Cores of the whole sign-off run
-SIGNOFF_JOBS ?= 8
-
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
 signoff:
 	$(MAKE) eco
