@@ -1,0 +1,18 @@
+name,figure,value
+galibier_wis,bench_rx_line_mbps,9953.28
+galibier_wis,bench_rx_payload_mbps,9584.64
+galibier_wis,bench_tx_line_mbps,9953.28
+galibier_wis,bench_tx_payload_mbps,9584.64
+galibier_wis,cell_area_um2,1.43863e+06
+galibier_wis,core_area_um2,3.98242e+06
+galibier_wis,die_area_um2,4.05832e+06
+galibier_wis,excepted_endpoints,960
+galibier_wis,exceptions,14
+galibier_wis,hold_slack_ns,0.102792
+galibier_wis,max_delays_ns,7.233
+galibier_wis,period_ns,7.233
+galibier_wis,power_mw,111.975
+galibier_wis,setup_slack_ns,1.85427
+galibier_wis,synth_cells,55492
+galibier_wis,timed_endpoints,72473
+galibier_wis,wire_length_um,4.84455e+06
