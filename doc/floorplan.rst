@@ -17,17 +17,18 @@ scan twin, because the scan swap comes after the floorplan:
 
    A_{core} = \frac{A_{cells} + n_{flops}\,(63.504 - 48.989) + 8 \cdot 702.83 \cdot 136.97}{0.52}
 
-The netlist of the current RTL gives these figures.
+The core was sized from the netlist at RTL freeze, which had 14,327 flops and 1,301,340 um2 of standard cells with
+the flops at scan area, and so 52.0% utilisation. The netlist of the frozen RTL from run 07 gives the figures below.
 
 =============================================  ================
 Item                                            Value
 =============================================  ================
-Flops (all mapped to sg13g2_dfrbpq_1)           14,327
-Standard cells, flops at scan area              1,301,340 um2
+Flops (all mapped to sg13g2_dfrbpq_1)           14,313
+Standard cells, flops at scan area              1,310,314 um2
 Macros (8 x RM_IHPSG13_2P_256x32_c2_bm_bist)    770,133 um2
-Core area at 52%                                3,983,600 um2
+Core area at 52%                                4,000,860 um2
 Core, 8,314 sites by 264 rows                   3,990.72 x 997.92 um
-Utilisation at the floorplan                    52.0%
+Utilisation at the floorplan                    52.2%
 Core margin (south, north, west, east)          7.56, 7.56, 7.68, 7.68 um
 Die                                             4,006.08 x 1,013.04 um
 =============================================  ================

@@ -101,9 +101,9 @@ is unknown with the clocks stopped and becomes known at the first pcs_clk edge u
 Last results
 ------------
 
-The results below are from the netlist of the finished layout of commit e9fd7b8 (``CHECK_STEP=final``, 14,313 scan
-flops, netlist sha256 ``621a1247cb96``), run with ``--threads 4``. The self-tests ran on the netlist of the legal
-placement.
+The results below are from the netlist of the ECO's layout in run 07 (commit ed9bea5, ``CHECK_STEP=eco``, 14,313
+scan flops, netlist sha256 ``9ec72405e979``), run with ``--threads 4``. The self-tests ran on the netlist of the legal
+placement of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +173,20 @@ Four scripts read the finished layout with extracted parasitics at the slow and 
 
    * - Target
      - What it checks
-     - Last result (e9fd7b8)
+     - Result of run 07 (ed9bea5)
    * - ``make reports``
      - Insertion delay at every sink (at most 2.7 ns) and skew among unscheduled sinks (at most 0.6 ns) per domain
        in both modes, domain means in capture within 0.3 ns, every scheduled group within 0.15 ns of its plan, and
        hold cells at most 8% of the standard-cell area
-     - PASS, 2.41 ns, 0.10 ns, 0.198 ns, 0.53%
+     - PASS, 2.405 ns, 0.096 ns, 0.125 ns, 0.57%
    * - ``make capture-timing``
      - Setup and hold of the capture pulse, with scan_clk clocking every domain and ``scan_en`` low, paths between
        domains included
-     - PASS, hold +0.049 ns at fast
+     - PASS, hold +0.079 ns at fast
    * - ``make schedule-margin``
      - Hold and setup into and out of every macro with its clock pins moved to either end of the 0.15 ns tolerance,
        at both corners
-     - PASS on the ECO's layout, after the ECO's delay cells at the RX FIFO write inputs
+     - PASS, after the ECO's delay cells at the RX FIFO write inputs
    * - ``make reports-test``, ``make capture-timing-test``, ``make schedule-margin-test``
      - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%, a 1 ns tolerance) or 1 ns more
        hold uncertainty
