@@ -247,6 +247,8 @@ Checks
 
 B1, B2 and B3 are checked in every frame while in frame. AIS-L and RDI-L are set when K2 bits 2 to 0 read 111 and 110
 for five consecutive frames, and cleared after five frames of another value. RDI-P follows G1 bit 3 in the same way.
+Overhead bytes are read only while in frame. Frames out of frame are left out of these counts of five, so they neither
+add to a count nor restart it.
 The M1 value and the G1 REI-P count (bits 7 to 4, values above 8 read as 0) are counted as the far end's REI-L and
 REI-P.
 
@@ -466,7 +468,9 @@ lost.
      - No transmit status for two frame times (raw and sticky only)
 
 A trace message is 16 bytes, one a frame, and starts at the byte whose bit 7 is set. It is accepted when the same 16
-bytes arrive in three consecutive messages. C2 is accepted after five consecutive frames with the same value. PLM_P,
+bytes arrive in three consecutive messages. Frames out of frame give no trace byte, and the bytes taken before and
+after them are treated as consecutive, so a message that an OOF cuts short is not a whole message. C2 is accepted
+after five consecutive frames with the same value. PLM_P,
 TIM_L and TIM_P are compared at every receiver status, so a change of an expected value takes effect at the next frame.
 
 A defect is declared after its raw condition has been present in ``INTEGRATION_SET`` consecutive receiver statuses

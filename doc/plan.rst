@@ -466,7 +466,8 @@ the clocks they do not need, which keeps the receive checks within that time.
        PLM, RDI-P from the far end, rx_clk slips at 40% slow and 30% fast with the far-end REI totals
    * - ``test=resets``
      - rx_rst_n and hresetn alone in mid-traffic, a write of a non-default value in the first cycle after hresetn,
-       rx_clk stopped in mid-traffic with LOS at the hclk side and RDI-L, zero M1 and RDI-P in every transmitted frame
+       rx_clk stopped in mid-traffic with LOS at the hclk side and RDI-L, zero M1 and RDI-P in every transmitted frame,
+       then a second rx_rst_n followed by eight NDF frames, and an OOF that cuts a J0 message and a run of K2 = 06h
    * - ``test=transmit``
      - Payload start and forced underflows with ``TX_UNDERFLOWS``, random valid on a jittered pcs_clk, counter read
        and clear collisions, C2 writes during a frame, pcs_rst_n and tx_rst_n pulses shorter than the other side's

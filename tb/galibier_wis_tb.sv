@@ -610,7 +610,10 @@ module galibier_wis_tb;
         bit_offset = 58;
         watchdog_us = 9000.0;
       end
-      "resets": bit_offset = 45;
+      "resets": begin
+        bit_offset = 45;
+        watchdog_us = 12000.0;
+      end
       default: ;
     endcase
   endtask
@@ -1228,6 +1231,87 @@ module galibier_wis_tb;
     expect_pointer(609, "after rx_clk returned");
     expect_register(REG_B3_ERRORS, 0, "B3_ERRORS with J1 in row 1");
     expect_register(REG_REI_P, 0, "REI_P with J1 in row 1");
+
+    check_overhead_out_of_frame();
+  endtask
+
+  // Wait for a row of a generated frame; a knob set then applies from the next frame
+  task automatic wait_generator(input int frame, input int row);
+    while (generator.frame < frame || (generator.frame == frame && generator.row < row)) #(frame_ns() / 64.0);
+  endtask
+
+  // Words from the rx_rst_n release to the first generated word
+  // A fixed count gives the receiver the same number of cycles before its first pointer in every seed.
+  localparam int OPENING_WORDS = 40;
+
+  // NDF opening after rx_rst_n, then K2 and a J0 message across a short OOF, with only rx_clk and hclk running
+  task automatic check_overhead_out_of_frame();
+    logic [31:0] data;
+    real taken;
+    stop_transmit_clock();
+    pcs_rst_n = 0;
+    stop_pcs_clock();
+    inject_frames = 0;
+    generator.k2 = 8'h00;
+
+    // One start byte and fifteen equal bytes, so that only the count of bytes tells a cut message from a whole one
+    for (int k = 0; k < 16; k++) generator.j0_message[(k + 3) % 16] = (k == 0) ? 8'hD0 : 8'h50;
+    write_register(REG_NDF_EVENTS, 0);
+    write_register(REG_OOF_EVENTS, 0);
+
+    // Release rx_rst_n and start the frames between clock edges, a set number of words apart
+    line_mode = LINE_RANDOM;
+    @(negedge rx_clk);
+    #(rx_period / 4.0);
+    rx_rst_n = 0;
+    @(negedge rx_clk);
+    #(rx_period / 4.0);
+    rx_rst_n = 1;
+    repeat (OPENING_WORDS) @(negedge rx_clk);
+    #(rx_period / 4.0);
+    generator.opening_ndf_frames = 8;
+    generator.restart(609);
+    line_mode = LINE_GENERATOR;
+    note("rx_rst_n, then eight frames with NDF at pointer 609 and only rx_clk and hclk running");
+
+    // The receiver is in frame by frame 2, so it sees six or seven of the NDF enables
+    poll_register(REG_DEFECT_RAW, 1 << LOP_P, 1 << LOP_P, 1.5, taken, "LOP-P after rx_rst_n");
+    poll_register(REG_DEFECT_RAW, 1 << LOP_P, 0, 3.5, taken, "pointer taken from the NDF opening");
+    write_register(REG_DEFECT_STICKY, (1 << LOP_P) | (1 << RDI_L));
+
+    // Cut A1 in frames 5 to 10, so that frames 8 to about 12 are out of frame, and send K2 = 06h in frames 5 to 7
+    wait_generator(4, 1);
+    generator.corrupt_a1a2 = 1;
+    generator.k2 = 8'h06;
+    note("A1 cut and K2 = 06h from frame 5");
+    wait_generator(7, 1);
+    generator.k2 = 8'h00;
+    wait_generator(10, 1);
+    generator.corrupt_a1a2 = 0;
+    note("A1 whole from frame 11");
+
+    // Only three frames of K2 = 06h were read in frame, and the NDF run ended before LOP
+    wait_generator(15, 1);
+    read_register(REG_DEFECT_STICKY, data);
+    if (data[LOP_P]) fail("LOP-P with at most seven NDF enables after rx_rst_n");
+    if (data[RDI_L]) fail("RDI-L after three frames of K2 = 06h in frame and an OOF");
+    expect_register(REG_OOF_EVENTS, 1, "one OOF from the cut A1 bytes");
+    read_register(REG_DEFECT_RAW, data);
+    if (data[OOF] || data[LOP_P] || data[RDI_L])
+      fail($sformatf("DEFECT_RAW %h after the OOF, expected OOF, LOP-P and RDI-L clear", data));
+    read_register(REG_NDF_EVENTS, data);
+    note($sformatf("%0d NDF enables taken from the opening", data));
+    if (data < 6 || data > 7) fail($sformatf("NDF_EVENTS %0d after an opening of eight NDF frames", data));
+
+    // The J0 message cut by the OOF does not count, so the one from frame 51 is the third whole message
+    wait_generator(51, 1);
+    read_register(REG_RX_J0_ACCEPTED, data);
+    if (data !== 32'h0) fail($sformatf("J0 message accepted by frame 51, with the one cut by the OOF counted (%h)", data));
+    poll_register(REG_RX_J0_ACCEPTED, 32'hFFFF_FFFF, 32'hD050_5050, 17.0, taken,
+                  "J0 message after three whole messages");
+    note($sformatf("J0 message accepted in generated frame %0d", generator.frame));
+    for (int word = 1; word < 4; word++)
+      expect_register(REG_RX_J0_ACCEPTED + 12'(4 * word), 32'h5050_5050, "RX_J0_ACCEPTED");
   endtask
 
   bit transmit_done;
