@@ -110,7 +110,8 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - A capture timing run (test_mode 1, scan_en 0, scan_clk in every domain) closed for setup and hold, paths
        between domains included, with domain means within 0.3 ns of each other.
-     - The capture timing script on the finished layout: hold +0.049 ns at fast, domain means within 0.198 ns
+     - The capture timing script on the ECO's layout in run 08: hold +0.079 ns at fast, domain means within
+       0.125 ns
    * - S4
      - If a configuration register used a synchronised reset, a write accepted in the first hclk cycle after
        hresetn could be lost.
