@@ -471,7 +471,8 @@ the clocks they do not need, which keeps the receive checks within that time.
    * - ``test=transmit``
      - Payload start and forced underflows with ``TX_UNDERFLOWS``, random valid on a jittered pcs_clk, counter read
        and clear collisions, C2 writes during a frame, pcs_rst_n and tx_rst_n pulses shorter than the other side's
-       clock period, tx_rst_n held (TX_INACTIVE), LOS and LOF timing
+       clock period, tx_rst_n held (TX_INACTIVE), LOS and LOF timing, with the LOF clear counted again after a
+       short OOF
 
 Besides the testbench, the sign-off run covers the testbench on RTL and netlists, mutants from the first landing
 whose testbench passes (surviving mutants get better tests), coverage from RTL freeze on, equivalence, crossings,

@@ -604,7 +604,7 @@ module galibier_wis_tb;
       "transmit": begin
         pcs_jitter = 1.6;
         bit_offset = 50;
-        watchdog_us = 6000.0;
+        watchdog_us = 10000.0;
       end
       "receive": begin
         bit_offset = 58;
@@ -1375,10 +1375,32 @@ module galibier_wis_tb;
     join
   endtask
 
+  // Stop hclk until 21.5 frames after the start, then check that LOF takes the value between 22.5 and 26 frames
+  // after it. The first read waits a frame after hclk runs again, because only a fresh receiver status counts.
+  task automatic check_lof_change(input realtime start, input bit value, input string since, input string early);
+    logic [31:0] data;
+    real taken;
+    string what;
+    what = value ? "LOF set" : "LOF clear";
+    hclk_enable = 0;
+    if ($realtime - start < 21.5 * frame_ns()) wait_frames(21.5 - ($realtime - start) / frame_ns());
+    hclk_enable = 1;
+    wait_frames(1.05);
+    read_register(REG_DEFECT_RAW, data);
+    if (data[LOF] === value) fail(early);
+    poll_register(REG_DEFECT_RAW, 1 << LOF, 32'(value) << LOF, 26.0 - ($realtime - start) / frame_ns(), taken, what);
+    taken = ($realtime - start) / frame_ns();
+    note($sformatf("%s %.2f frames after %s", what, taken, since));
+    if (taken < 22.5) fail(early);
+  endtask
+
   task automatic receive_defect_thread();
     real taken;
     realtime slipped;
     realtime oof_seen;
+    realtime released;
+    realtime in_frame_seen;
+    int cut_first;
     logic [31:0] data;
     logic [7:0] k2;
     logic [7:0] m1;
@@ -1408,26 +1430,50 @@ module galibier_wis_tb;
     line_mode = LINE_RANDOM;
     while (!transmit_done) #(frame_ns() / 8.0);
 
-    // Run rx_clk alone for the LOF wait; hclk stops too, and a fresh status is read once it runs again
+    // Run rx_clk alone for the LOF waits
     stop_transmit_clock();
     stop_pcs_clock();
-    hclk_enable = 0;
     note("tx_clk, pcs_clk and hclk stopped for the LOF wait");
-    if ($realtime - oof_seen < 21.5 * frame_ns()) wait_frames(21.5 - ($realtime - oof_seen) / frame_ns());
-    hclk_enable = 1;
-    wait_frames(1.05);
-    read_register(REG_DEFECT_RAW, data);
-    if (data[LOF]) fail("LOF before 24 frames of OOF");
-    poll_register(REG_DEFECT_RAW, 1 << LOF, 1 << LOF, 26.0 - ($realtime - oof_seen) / frame_ns(), taken, "LOF");
-    taken = ($realtime - oof_seen) / frame_ns();
-    note($sformatf("LOF %.2f frames after OOF was seen", taken));
-    if (taken < 22.5) fail("LOF before 24 frames of OOF");
+    check_lof_change(oof_seen, 1, "OOF was seen", "LOF before 24 frames of OOF");
     read_register(REG_DEFECT_RAW, data);
     if (!data[LOS]) fail("LOS cleared without the framer going in frame");
+
+    // Send generated frames and check RDI-L while LOF is still set
+    @(negedge rx_clk);
+    #(rx_period / 4.0);
+    generator.restart(522);
+    line_mode = LINE_GENERATOR;
+    released = $realtime;
+    note("generated frames with LOF set");
     sample_transmitter(2, k2, m1, g1);
     if (k2 != 8'h06) fail("no RDI-L in K2 while the receiver has LOF");
 
-    // A receive reset clears LOF and LOS
+    // Cut A1 in four frames from frame 3, once the framer is in frame, for a short OOF with LOF set
+    write_register(REG_OOF_EVENTS, 0);
+    wait_generator(2, 1);
+    cut_first = generator.frame + 1;
+    generator.corrupt_a1a2 = 1;
+    note($sformatf("A1 cut in frames %0d to %0d", cut_first, cut_first + 3));
+    check_framing(released, "generated frames");
+    read_register(REG_DEFECT_RAW, data);
+    if (!data[LOF]) fail("LOF cleared as the framer went in frame");
+    wait_generator(cut_first + 3, 1);
+    generator.corrupt_a1a2 = 0;
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 1 << OOF, 2.0, taken, "OOF from the cut A1 bytes");
+    read_register(REG_DEFECT_RAW, data);
+    if (!data[LOF]) fail("LOF cleared during a short OOF");
+    expect_register(REG_OOF_EVENTS, 1, "one OOF from the cut A1 bytes");
+
+    // Check that LOF clears 24 frames after the short OOF ends, not 24 frames after the first framing
+    poll_register(REG_DEFECT_RAW, 1 << OOF, 0, 4.5, taken, "in frame after the cut A1 bytes");
+    in_frame_seen = $realtime;
+    note("in frame again after the short OOF");
+    check_lof_change(in_frame_seen, 0, "in frame was seen again", "LOF clear before 24 frames in frame");
+
+    // Raise LOS again, then clear it with a receive reset while random data keeps the framer out of frame
+    line_mode = LINE_ZEROS;
+    poll_register(REG_DEFECT_RAW, 1 << LOS, 1 << LOS, 1.6, taken, "LOS on all-zero words after LOF cleared");
+    line_mode = LINE_RANDOM;
     rx_rst_n = 0;
     #(30.0);
     rx_rst_n = 1;
