@@ -446,8 +446,8 @@ Verification
 The interface specification and a SystemVerilog reference model come before the RTL. The model builds the transmit
 line stream from the payload and configuration, computes B1, B2 and B3 independently of the RTL, and takes the
 received line stream back to payload, defects and counter values. The self-checking testbench is written from the
-specification by someone other than the RTL's author. Its four runs, each chosen by a ``+test=`` plusarg, take
-about 25 to 32 s together in the sign-off simulator. Phases that drive the line from the model's frame generator stop
+specification by someone other than the RTL's author. Its four runs, each chosen by a ``+test=`` plusarg, took
+39.1 s together in the sign-off simulator in run 09, with other checks running beside them on the same cores. Phases that drive the line from the model's frame generator stop
 the clocks they do not need, which keeps the receive checks within that time.
 
 .. list-table::
