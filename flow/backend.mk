@@ -5,15 +5,16 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-LAYER_COLOURS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+PICTURE := runs/layout.png
 REPORT_STEP ?= eco
 
-.PHONY: cts route finish eco reports reports-test
+.PHONY: cts route finish eco picture reports reports-test
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
-eco: $(BUILD)/eco.gds
+eco: $(BUILD)/eco.gds $(PICTURE)
+picture: $(PICTURE)
 
 # Print a stage's own lines from its log
 stage_lines = @grep -h -E '^$(1):' $(LOGS)/$(2).log || true
@@ -49,13 +50,18 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run_layout,eco)
 	$(call stage_lines,eco,eco)
 
-# Merge the cells' layouts into the GDS and draw the picture of the finished layout
+# Merge the cells' layouts into the GDS
 $(BUILD)/%.gds: $(BUILD)/%.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/$*.def -rd gds=$@ -rd lefs="$(KIT_LEFS)" \
-	    -rd cells="$(KIT_GDS)" -rd map=$(LAYER_MAP) \
-	    $(if $(filter final,$*),-rd picture=runs/layout.png -rd layers=$(LAYER_COLOURS)) > $(LOGS)/gds_$*.log 2>&1 \
+	    -rd cells="$(KIT_GDS)" -rd map=$(LAYER_MAP) > $(LOGS)/gds_$*.log 2>&1 \
 	    || (tail -20 $(LOGS)/gds_$*.log; rm -f $@; exit 1)
 	@grep -h '^merge:' $(LOGS)/gds_$*.log
+
+# Draw the signed-off layout for the README, with units, macros and ports in colours of their own
+$(PICTURE): $(BUILD)/eco.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/eco.def -rd lefs="$(KIT_LEFS)" -rd picture=$@ \
+	    > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	@grep -h '^picture:' $(LOGS)/picture.log
 
 # Clock and hold-area targets on a saved step (REPORT_STEP=eco for the ECO's)
 reports: $(BUILD)/$(REPORT_STEP).odb

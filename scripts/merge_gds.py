@@ -1,4 +1,4 @@
-# Galibier-WIS GDS merge and picture
+# Galibier-WIS GDS merge
 
 import sys
 import pya
@@ -29,17 +29,3 @@ if empty:
     sys.exit(1)
 print(f"merge: {top.name} with {len(list(top.called_cells()))} cells, writing {gds_file}", flush=True)
 layout.write(gds_file)
-
-# Draw the picture, the outline 1200 pixels wide
-if names.get("picture"):
-    view = pya.LayoutView()
-    view.load_layout(gds_file)
-    if names.get("layers"):
-        view.load_layer_props(names["layers"])
-    view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
-    width = 1200
-    height = max(200, int(width * box.height() / box.width()) + 20)
-    view.save_image(names["picture"], width, height)
-    print(f"merge: picture {names['picture']} {width} x {height}", flush=True)
