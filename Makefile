@@ -145,14 +145,18 @@ ci-layout:
 	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test schedule-margin-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test
 
-# Scan capture, with scan_clk in every domain, which neither sign-off mode times
+# Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco
-.PHONY: capture-timing capture-timing-test
+CAPTURE_CORNERS := slow fast
+.PHONY: capture-timing capture-timing-test scan-enable-timing-test
 capture-timing: $(BUILD)/$(CAPTURE_STEP).odb
-	@CAPTURE_STEP=$(CAPTURE_STEP) $(call layout,scripts/capture_timing.tcl) > $(LOGS)/capture_timing.log 2>&1; status=$$?; \
-	    grep '^capture timing' $(LOGS)/capture_timing.log; exit $$status
+	@status=0; for corner in $(CAPTURE_CORNERS); do \
+	    log=$(LOGS)/capture_timing_$$corner.log; \
+	    CAPTURE_STEP=$(CAPTURE_STEP) CAPTURE_CORNER=$$corner $(call layout,scripts/capture_timing.tcl) > $$log 2>&1 || status=1; \
+	    grep -E '^(capture|scan enable) timing' $$log; \
+	done; exit $$status
 
 # Hold and setup at the macros with each clock pin moved to either end of its tolerance
 .PHONY: schedule-margin schedule-margin-test
@@ -170,16 +174,32 @@ schedule-margin-test: $(BUILD)/$(CAPTURE_STEP).odb
 
 # A hold uncertainty of 1 ns more must make capture fail
 capture-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
-	@echo "capture-timing-test: expecting failures with 1 ns more hold uncertainty"
-	@if CAPTURE_STEP=$(CAPTURE_STEP) CAPTURE_EXTRA_HOLD=1.0 $(call layout,scripts/capture_timing.tcl) > $(LOGS)/capture_timing_test.log 2>&1; then \
-	    echo "capture-timing-test: FAIL, capture passed"; exit 1; \
-	fi; grep '^capture timing' $(LOGS)/capture_timing_test.log
+	@echo "capture-timing-test: expecting failures at every corner with 1 ns more hold uncertainty"
+	@for corner in $(CAPTURE_CORNERS); do \
+	    log=$(LOGS)/capture_timing_test_$$corner.log; \
+	    if CAPTURE_STEP=$(CAPTURE_STEP) CAPTURE_CORNER=$$corner CAPTURE_EXTRA_HOLD=1.0 $(call layout,scripts/capture_timing.tcl) > $$log 2>&1; then \
+	        echo "capture-timing-test: FAIL, capture passed at $$corner"; exit 1; \
+	    fi; grep '^capture timing' $$log; \
+	    grep -q '^capture timing: FAIL' $$log || { echo "capture-timing-test: FAIL, capture itself passed at $$corner"; exit 1; }; \
+	done
 	@echo "capture-timing-test: PASS, the extra hold uncertainty was refused"
+
+# A scan_en budget of 0 ns leaves its tree no time and must fail
+scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
+	@echo "scan-enable-timing-test: expecting failures at every corner with a scan_en budget of 0 ns"
+	@for corner in $(CAPTURE_CORNERS); do \
+	    log=$(LOGS)/scan_enable_timing_test_$$corner.log; \
+	    if CAPTURE_STEP=$(CAPTURE_STEP) CAPTURE_CORNER=$$corner SCAN_ENABLE_BUDGET=0 $(call layout,scripts/capture_timing.tcl) > $$log 2>&1; then \
+	        echo "scan-enable-timing-test: FAIL, scan_en passed at $$corner"; exit 1; \
+	    fi; grep -E '^(capture|scan enable) timing' $$log; \
+	    grep -q '^scan enable timing: FAIL' $$log || { echo "scan-enable-timing-test: FAIL, scan_en itself passed at $$corner"; exit 1; }; \
+	done
+	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
-	$(MAKE) check-floorplan reports capture-timing schedule-margin
+	$(MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check
 	$(MAKE) scan-shift four-state equiv CHECK_STEP=eco
 	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) --record

@@ -71,3 +71,46 @@ views-commit: views
 	@mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/*.lef $(HANDOFF)/*.lib
 	cp $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/pins.csv $(VIEWS)/skew_schedule.csv $(HANDOFF)/
+
+# Timing models against the routed block
+VIEW_CHECK := $(BUILD)/view_check
+VIEW_CHECK_TEST := $(BUILD)/view_check_test
+export VIEW_CHECK_THREADS := 3
+
+# Time one mode and corner on both sides: $(call view_check_run,FOLDER,MODE,CORNER,MODEL)
+view_check_run = python3 scripts/view_check.py wrapper $(4) $(1)/wrapper_$(2)_$(3).v || exit 1; \
+    for side in block model; do \
+        log=$(1)/$${side}_$(2)_$(3).log; \
+        VIEW_CHECK_SIDE=$$side VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CHECK_DIR=$(1) VIEW_CHECK_LIB=$(4) \
+            VIEW_CHECK_WRAPPER=$(1)/wrapper_$(2)_$(3).v $(call layout,scripts/view_check.tcl) > $$log 2>&1 \
+            || { tail -20 $$log; exit 1; }; \
+        grep -h '^view check:' $$log; \
+    done
+
+.PHONY: view-check view-check-test
+
+# Every mode at every corner, one session for each side
+view-check: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/galibier_wis.$(mode).sdc)
+	@rm -rf $(VIEW_CHECK)
+	@mkdir -p $(VIEW_CHECK) $(LOGS)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call view_check_run,$(VIEW_CHECK),$${mode},$${corner},$(VIEWS)/galibier_wis_$${mode}_$${corner}.lib); \
+	done; done
+	@python3 scripts/view_check.py compare $(VIEW_CHECK) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    > $(LOGS)/view_check.log; status=$$?; cat $(LOGS)/view_check.log; exit $$status
+
+# A copy of the fast functional model with the hold of line_rx_data[0] lowered by 20 ps must fail
+view-check-test: $(VIEWS)/galibier_wis_func_fast.lib $(VIEWS_WORK)/galibier_wis.func.sdc
+	@echo "view-check-test: expecting a failure on a model with an optimistic hold"
+	@rm -rf $(VIEW_CHECK_TEST)
+	@mkdir -p $(VIEW_CHECK_TEST)
+	@python3 scripts/view_check.py lower-hold $< $(VIEW_CHECK_TEST)/galibier_wis_func_fast.lib 'line_rx_data[0]' 20
+	@$(call view_check_run,$(VIEW_CHECK_TEST),func,fast,$(VIEW_CHECK_TEST)/galibier_wis_func_fast.lib)
+	@if python3 scripts/view_check.py compare $(VIEW_CHECK_TEST) --modes func --corners fast \
+	    > $(VIEW_CHECK_TEST)/compare.log; then \
+	    cat $(VIEW_CHECK_TEST)/compare.log; echo "view-check-test: FAIL, the edited model passed"; exit 1; \
+	fi
+	@grep -E '^view check: (func fast: line_rx_data\[0\] |FAIL)' $(VIEW_CHECK_TEST)/compare.log
+	@grep -q '^view check: func fast: line_rx_data\[0\] hold on rx_clk, .* optimistic$$' $(VIEW_CHECK_TEST)/compare.log \
+	    || { echo "view-check-test: FAIL, the edited hold was not the fault found"; exit 1; }
+	@echo "view-check-test: PASS, the optimistic hold was refused"

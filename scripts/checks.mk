@@ -1,4 +1,4 @@
-# Scan shift and four-state checks
+# Scan shift, four-state and loop timing checks
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_STEP ?= placed
@@ -72,3 +72,47 @@ $(CHECK_DIR)/$(CHECK_STEP)_free_reset.v: $(CHECK_NETLIST) tests/cases/netlist_fa
 four-state-selftest: $(CHECK_DIR)/$(CHECK_STEP)_free_reset.v
 	$(call check_run,four-state-selftest,tests/four_state/four_state.f,four_state_tb,$<,)
 	$(call check_refused,four-state-selftest,four state,clocks stopped: pcs_tx_ready unknown)
+
+# Loop paths of the skew schedule, one corner a session, with each loop group moved to either end of its tolerance
+LOOP_STEP ?= eco
+LOOP_CORNERS := slow fast
+
+.PHONY: loop-paths loop-paths-test
+
+loop-paths: $(BUILD)/$(LOOP_STEP).odb
+	@mkdir -p $(LOGS)
+	@status=0; for corner in $(LOOP_CORNERS); do \
+	    LOOP_STEP=$(LOOP_STEP) LOOP_CORNER=$$corner $(call layout,scripts/loop_paths.tcl) \
+	        > $(LOGS)/loop_paths_$$corner.log 2>&1 || status=1; \
+	    grep '^loop paths' $(LOGS)/loop_paths_$$corner.log || status=1; \
+	done; exit $$status
+
+# A tolerance of 1 ns must leave too little hold at fast
+loop-paths-test: $(BUILD)/$(LOOP_STEP).odb
+	@mkdir -p $(LOGS)
+	@echo "loop-paths-test: expecting failures with a tolerance of 1 ns"
+	@if LOOP_STEP=$(LOOP_STEP) LOOP_CORNER=fast OFFSET_TOLERANCE=1.0 $(call layout,scripts/loop_paths.tcl) \
+	    > $(LOGS)/loop_paths_test.log 2>&1; then \
+	    echo "loop-paths-test: FAIL, the loops passed"; exit 1; \
+	fi; grep -E '^loop paths: .*( end |FAIL)' $(LOGS)/loop_paths_test.log
+	@grep -q '^loop paths: .* end .*FAIL$$' $(LOGS)/loop_paths_test.log || { echo "loop-paths-test: FAIL, no group was judged"; exit 1; }
+	@echo "loop-paths-test: PASS, the out-of-reach tolerance was refused"
+
+# Instances of the finished layout by the step that added them
+INSTANCE_STEP ?= eco
+.PHONY: instance-count instance-count-test
+
+instance-count: $(BUILD)/$(INSTANCE_STEP).odb
+	@mkdir -p $(LOGS)
+	@python3 scripts/instance_count.py $(NETLIST) $(BUILD)/$(INSTANCE_STEP).def > $(LOGS)/instance_count.log; status=$$?; \
+	    cat $(LOGS)/instance_count.log; exit $$status
+
+# A layout with no instances must be refused
+instance-count-test:
+	@mkdir -p $(CHECK_DIR)
+	@echo "instance-count-test: expecting a failure on a DEF without components"
+	@printf 'VERSION 5.8 ;\nDESIGN galibier_wis ;\nEND DESIGN\n' > $(CHECK_DIR)/empty.def
+	@if python3 scripts/instance_count.py $(NETLIST) $(CHECK_DIR)/empty.def; then \
+	    echo "instance-count-test: FAIL, the empty layout was counted"; exit 1; \
+	fi
+	@echo "instance-count-test: PASS, the empty layout was refused"
