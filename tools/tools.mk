@@ -16,6 +16,9 @@ layout = $(LAYOUT) $(1)
 # Simulate a netlist from an unknown state: $(call simulate_netlist,FILE_LIST,TOP,NETLIST,PLUSARGS)
 simulate_netlist = poppy sim -f $(1) $(3) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(4)
 
+# Simulate the RTL testbench: $(call simulate_rtl,FILE_LIST,TOP,PLUSARGS)
+simulate_rtl = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
+
 # Cells, registers and area by unit, from a synthesis that keeps every module.
 # Save and restore the default goal, because this include comes before the Makefile's own targets.
 UNIT_SIZES_SCRIPT := tools/unit_sizes.tcl
