@@ -128,7 +128,7 @@ include tools/equivalence.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout signoff selftests
+.PHONY: ci ci-function ci-layout signoff release selftests
 
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
@@ -145,7 +145,7 @@ ci-layout:
 	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test
 
 # Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco
@@ -201,5 +201,10 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check
-	$(MAKE) scan-shift four-state equiv CHECK_STEP=eco
+	$(MAKE) scan-shift four-state equiv tx-read-latency CHECK_STEP=eco
 	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) --record
+
+# The release run: the whole sign-off, then the release bars, which leave nothing open
+release:
+	$(MAKE) signoff
+	signoff run signoff/galibier_wis.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

@@ -116,3 +116,44 @@ instance-count-test:
 	    echo "instance-count-test: FAIL, the empty layout was counted"; exit 1; \
 	fi
 	@echo "instance-count-test: PASS, the empty layout was refused"
+
+# TX FIFO read latency, asserted in the RTL testbench runs that read the FIFO
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_RUNS := workload transmit
+.PHONY: tx-read-latency tx-read-latency-test
+
+# Run one bench file list with the latency assertion bound in: $(call latency_run,NAME,FILE_LIST,TEST)
+define latency_run
+	@$(if $(value simulate_rtl),true,echo "$(1): tools/tools.mk defines no simulate_rtl"; exit 1)
+	@mkdir -p $(LATENCY_DIR)
+	@echo "$(1): test=$(3)"
+	@{ $(call simulate_rtl,$(2),galibier_wis_tb,+test=$(3) +period_ns=7.233); echo $$? > $(LATENCY_DIR)/$(1)_$(3).status; } \
+	    > $(LATENCY_DIR)/$(1)_$(3).log 2>&1
+	@grep -E '^(TX FIFO read latency check|BENCH|ERROR)' $(LATENCY_DIR)/$(1)_$(3).log | head -5
+endef
+
+tx-read-latency:
+	$(call latency_run,tx-read-latency,tb/bench.f,workload)
+	$(call latency_run,tx-read-latency,tb/bench.f,transmit)
+	@for test in $(LATENCY_RUNS); do \
+	    log=$(LATENCY_DIR)/tx-read-latency_$$test.log; \
+	    test "$$(cat $(LATENCY_DIR)/tx-read-latency_$$test.status)" = 0 && tail -n 1 $$log | grep -q '^BENCH PASS' \
+	        && grep -q '^TX FIFO read latency check: first word' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log \
+	        || { echo "tx-read-latency: FAIL in test=$$test"; exit 1; }; \
+	done
+	@echo "tx-read-latency: PASS, every read within four tx_clk cycles in $(LATENCY_RUNS)"
+
+# A copy of the RTL with one more stage in the TX FIFO read path must fail the assertion
+tx-read-latency-test:
+	@rm -rf $(LATENCY_DIR)/rtl_delay
+	@mkdir -p $(LATENCY_DIR)/rtl_delay
+	@cp rtl/*.sv $(LATENCY_DIR)/rtl_delay/
+	@patch -s -d $(LATENCY_DIR)/rtl_delay -p1 < tests/cases/tx_read_delay.patch
+	@sed 's|^rtl/|$(LATENCY_DIR)/rtl_delay/|' tb/bench.f > $(LATENCY_DIR)/bench_delay.f
+	$(call latency_run,tx-read-latency-test,$(LATENCY_DIR)/bench_delay.f,workload)
+	@if test "$$(cat $(LATENCY_DIR)/tx-read-latency-test_workload.status)" != 0 \
+	    && grep -q '^ERROR: .*not in the gearbox within four tx_clk cycles' $(LATENCY_DIR)/tx-read-latency-test_workload.log; then \
+	    echo "tx-read-latency-test: PASS, the slower read path was refused"; \
+	else \
+	    echo "tx-read-latency-test: FAIL, the slower read path was not refused"; exit 1; \
+	fi

@@ -29,3 +29,4 @@ rtl/wis_cdc.sv
 rtl/galibier_wis.sv
 tb/wis_model_pkg.sv
 tb/galibier_wis_tb.sv
+tb/tx_read_latency_check.sv

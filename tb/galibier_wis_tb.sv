@@ -604,7 +604,7 @@ module galibier_wis_tb;
       "transmit": begin
         pcs_jitter = 1.6;
         bit_offset = 50;
-        watchdog_us = 10000.0;
+        watchdog_us = 14000.0;
       end
       "receive": begin
         bit_offset = 58;
@@ -1394,6 +1394,46 @@ module galibier_wis_tb;
     if (taken < 22.5) fail(early);
   endtask
 
+  // Assert rx_rst_n in row 4 of a generated frame while LOS and LOF are set, and read DEFECT_RAW in the first hclk
+  // cycle after the release. DEFECT_RAW holds the last receiver status, so that read still shows both defects, and the
+  // first status sent after the release must show them clear, out of frame and with the pointer in LOP.
+  task automatic check_receive_reset(output realtime released);
+    logic [31:0] previous;
+    logic [31:0] data;
+    real taken;
+
+    // Start generated frames, which the framer needs two frames to lock to
+    @(negedge rx_clk);
+    #(rx_period / 4.0);
+    generator.restart(522);
+    line_mode = LINE_GENERATOR;
+    wait_generator(0, 4);
+    read_register(REG_DEFECT_RAW, previous);
+    if (!previous[LOS] || !previous[LOF] || !previous[OOF])
+      fail($sformatf("DEFECT_RAW %h before rx_rst_n, expected LOS, LOF and OOF", previous));
+
+    // Release just after a rising hclk edge, so that the read below is in the first hclk cycle
+    note("rx_rst_n in row 4 of a generated frame with LOS and LOF set");
+    rx_rst_n = 0;
+    repeat (3) @(posedge hclk);
+    #(1.0);
+    line_mode = LINE_RANDOM;
+    rx_rst_n = 1;
+    released = $realtime;
+    read_register(REG_DEFECT_RAW, data);
+    if (data[LOS] !== 1'b1 || data[LOF] !== 1'b1 || data[OOF] !== 1'b1)
+      fail($sformatf("DEFECT_RAW %h in the first hclk cycle after rx_rst_n, before any receiver status", data));
+
+    // Wait for the first status after the release
+    poll_register(REG_DEFECT_RAW, 1 << LOF, 0, 1.5, taken, "LOF clear after rx_rst_n");
+    read_register(REG_DEFECT_RAW, data);
+    note($sformatf("DEFECT_RAW %h %.2f frames after rx_rst_n", data, taken));
+    if (data[LOS] || data[LOF] || !data[OOF] || !data[LOP_P])
+      fail($sformatf("DEFECT_RAW %h after rx_rst_n, expected OOF and LOP-P with LOS and LOF clear", data));
+    read_register(REG_DEFECT_STICKY, data);
+    if (!data[LOS] || !data[LOF]) fail($sformatf("DEFECT_STICKY %h lost LOS or LOF on rx_rst_n", data));
+  endtask
+
   task automatic receive_defect_thread();
     real taken;
     realtime slipped;
@@ -1437,6 +1477,10 @@ module galibier_wis_tb;
     check_lof_change(oof_seen, 1, "OOF was seen", "LOF before 24 frames of OOF");
     read_register(REG_DEFECT_RAW, data);
     if (!data[LOS]) fail("LOS cleared without the framer going in frame");
+
+    // Clear LOS and LOF with rx_rst_n, then count LOF again from the release with random data
+    check_receive_reset(released);
+    check_lof_change(released, 1, "rx_rst_n was released", "LOF before 24 frames out of frame after rx_rst_n");
 
     // Send generated frames and check RDI-L while LOF is still set
     @(negedge rx_clk);
