@@ -48,8 +48,8 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# The kit's extra DRC rules run on one core for over an hour at this size, and a release of over 10,000 cells leaves
-# them out too
+# The kit's extra DRC rules take about an hour at this size, and a release of over 10,000 cells leaves them out too.
+# They run once before hand-off from signoff/galibier_wis.extra_drc.toml.
 [decks]
 extra_rules = false
 
