@@ -62,6 +62,14 @@ built = "build/galibier_wis/views/*.lef"
 committed = "views/*.lib"
 built = "build/galibier_wis/views/*.lib"
 
+[[rebuilt]]
+committed = "views/pins.csv"
+built = "build/galibier_wis/views/pins.csv"
+
+[[rebuilt]]
+committed = "views/skew_schedule.csv"
+built = "build/galibier_wis/views/skew_schedule.csv"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
