@@ -27,5 +27,9 @@ empty = [layout.cell(index).name for index in top.each_child_cell() if layout.ce
 if empty:
     print(f"merge: FAIL cells without a layout: {' '.join(sorted(set(empty))[:20])}", flush=True)
     sys.exit(1)
+# Write without the time stamps of the library and cell headers, so that a rebuild gives the same file
 print(f"merge: {top.name} with {len(list(top.called_cells()))} cells, writing {gds_file}", flush=True)
-layout.write(gds_file)
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
