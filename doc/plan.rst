@@ -6,8 +6,8 @@ direction it takes the PCS's 66b block stream, two blocks per pcs_clk cycle, and
 leaves as one 72-bit line word per tx_clk cycle. In the receive direction it finds the frame in the received line
 words, checks it, follows the SPE pointer and returns the payload to the PCS. An AHB-Lite slave on hclk holds the
 configuration, defect states and counters. The block is built in IHP SG13G2 as one flat level, ``galibier_wis``, with
-about 54,000 cells after synthesis (the first estimate was 31,000 instances) and eight
-RM_IHPSG13_2P_256x32_c2_bm_bist macros, four in each rate FIFO.
+55,492 cells after synthesis, 50,044 of them without buffers and ties (the first estimate was 31,000
+instances), and eight RM_IHPSG13_2P_256x32_c2_bm_bist macros, four in each rate FIFO.
 
 What is seen at the ports and registers is specified in the Galibier-WIS interface, and the signals between units in
 the Galibier-WIS units. This plan gives the arithmetic behind both, the floorplan, the clocking and the test and
@@ -143,19 +143,28 @@ Fixed latencies
 ~~~~~~~~~~~~~~~
 
 A TX FIFO read must deliver its data to the gearbox within four tx_clk cycles of the request, because that is all the
-slack the four-word buffer holds at 9 bytes a cycle. The path is timed edge by edge.
+slack the four-word buffer holds at 9 bytes a cycle. The gearbox raises ``fifo_read_request`` in cycle 0 from its own
+flops (``reserved``, ``last_request``) and the FIFO's registered read level and flush flag. Every later step is a
+register on the rising tx_clk edge that ends a cycle, and edge 0 ends cycle 0.
 
-======  ========================================================================================
-Edge    Event
-======  ========================================================================================
-0       The read request is registered. The request flop has a copy at each macro, the read
-        enable is the only decision made in this cycle, and the local copies of the read
-        address already hold the next address.
-1       The four macros sample read enable and address at B_CLK.
-2       The data flops beside the macros capture ``B_DOUT``.
-3       The gearbox captures ``fifo_read_data`` with ``fifo_read_valid``, and uses it in the
-        following cycle, the fourth from the request.
-======  ========================================================================================
+======  ==========================================  =============================================================
+Edge    Registers                                   Event
+======  ==========================================  =============================================================
+0       ``tx_fifo``: ``read_issue`` and the four    The request is registered. The read enable is the only
+        ``macro_read_enable`` copies, one at each   decision of cycle 0, because the ``macro_read_address``
+        macro                                       copies already hold the next entry.
+1       The four macros                             The macros sample ``B_MEN``, ``B_REN`` and ``B_ADDR`` at
+                                                    ``B_CLK``, and ``read_sampled`` follows ``read_issue``.
+2       ``tx_fifo``: ``captured_data`` beside each  The data flops capture ``B_DOUT``, and ``fifo_read_valid``
+        macro, ``fifo_read_valid``                  follows ``read_sampled``.
+3       ``tx_spe_gearbox``: the ``slot`` that       The word is written into the buffer and its 16 bytes are
+        ``write_slot`` selects, ``available``       counted in ``available``.
+======  ==========================================  =============================================================
+
+The gearbox can take the new bytes in cycle 4. The latency is therefore four tx_clk cycles counted from the cycle that
+raises the request, or three from the edge that registers it, which meets the limit. The capture flops drive the
+gearbox directly, with no transport stage. ``make tx-read-latency`` holds every read to this latency with an
+assertion in the RTL testbench runs that read the FIFO.
 
 The RX compaction loop closes in one rx_clk cycle. The fill count (0 to 15) selects the placement shift of a
 pre-aligned group of up to 9 bytes into a 25-byte buffer and decides the FIFO write enable when the fill reaches 16.
@@ -171,7 +180,8 @@ macro input comes from a flop placed at that macro, and every macro output is ca
 The macro has no handling of a read and a write to one entry, so the following rules keep them apart.
 
 * The Gray write pointer is published from the stage that writes the macro, after the write edge, never from an
-  earlier stage. A bench assertion checks every read against the last write edge of its entry.
+  earlier stage. A read of an entry before its write would return old data, which the testbench finds because it
+  checks every payload byte against its model.
 * The writer stops at a level of 256 minus the words in flight, which is 248. The write-side level counts words in
   flight, so a word accepted on the last cycle before ready falls still has an entry.
 * TX payload starts, and restarts after an underflow, only at word 71 of a row and only once the read-side level is at
@@ -196,6 +206,106 @@ synchroniser or at a register that takes held or Gray-coded data, so it is bound
 the two periods, with clock latency ignored and no hold check. The bound keeps the bits of one pointer value within
 one capturing cycle of each other, and lets held data settle before the request that announces it. The three line and
 PCS resets enter only their own synchronisers and are bounded to one tx_clk period in the same way.
+
+Size
+----
+
+The Galibier-WIS hand-off sheet estimated about 31,000 instances, and the first plan split them into 13,000 cells for
+transmit, 15,000 for receive and 3,000 for control, with 11,200 flops among them. The first synthesis of the frozen
+RTL, whose flat netlist every later stage and the sign-off runs read, has 50,044 cells, 14,313 of them registers, plus
+5,446 buffers and 2 tie cells, which makes 55,492 in all. Its standard cells take 1,102,173 um2 with plain flops, and
+the eight SRAM macros take 770,133 um2. These figures, at ``FRAMER_OFFSETS`` = 36, replace the estimate as the planned
+size.
+
+The flat netlist names only its registers by unit. To get the cells of each unit, ``make unit-sizes`` synthesizes the
+same RTL with the same libraries, constraints and settings but keeps every module, so that each cell stays in the
+module whose RTL it implements. Cells are counted as the sign-off size check counts them, as logic cells and registers
+without buffers and ties. The next column adds the buffers and ties, and the areas are those of synthesis, with plain
+flops. The table is typed in from the output of ``make unit-sizes``, which also writes it to
+``unit_sizes/unit_sizes.rst`` in the build folder.
+
+==================================================== ========= ============ ========= ============
+Unit                                                     Cells With buffers Registers   Area (um2)
+==================================================== ========= ============ ========= ============
+``tx_pcs_gearbox``                                       2,102        2,410       273       32,725
+``tx_fifo``                                                781          798       425       24,387
+``tx_spe_gearbox``                                       3,119        3,522       614       55,844
+``tx_frame_builder``, ``tx_scrambler``, ``tx_bip``       2,076        2,178       507       41,185
+``tx_b2``                                               11,142       12,806     3,508      268,787
+``rx_framer``, ``rx_aligner``                            2,263        2,467       491       43,601
+``rx_descrambler``, ``rx_bip``                           1,251        1,288       348       26,893
+``rx_b2``                                               11,931       13,592     3,709      280,919
+``rx_overhead``, ``rx_pointer``                          1,567        1,596       486       34,039
+``rx_payload``                                           2,025        2,238       492       39,482
+``rx_fifo``                                              1,280        1,375       542       33,860
+``wis_ahb``                                                135          147        45        3,045
+``wis_regs``                                             8,343        9,046     1,733      153,993
+``wis_cdc``                                              1,663        1,699       994       55,209
+``wis_sync``, ``wis_reset_sync``                           152          152       146        7,207
+``wis_clock_gate``, ``wis_clock_mux``                       17           17         0          481
+``wis_sram_2p``                                              0          312         0        2,264
+``galibier_wis``                                            80          196         0        1,381
+SRAM macros (8)                                              -            -         -      770,133
+Total, every module kept                                49,927       55,839    14,313    1,875,434
+Total, flow netlist                                     50,044       55,492    14,313    1,872,306
+==================================================== ========= ============ ========= ============
+
+The synchronisers, clock gates and clock muxes are counted in their own rows wherever they are instantiated. With
+every module kept the design has 117 cells fewer than the flow netlist and 347 more with buffers and ties (0.2% and
+0.6%). Nothing is optimised or shared across a kept module's ports, so each module is mapped and buffered on its own,
+and the eight SRAM wrappers alone add 312 buffers on their tied-off pins. The registers of every unit are the same in
+both netlists, because both keep every register, and the script checks them against the register names of the flow
+netlist.
+
+Transmit is the ``tx_`` units, receive the ``rx_`` units and control the AHB slave, the register map and ``wis_cdc``.
+
+================  ===============  ========  ===================  ==========
+Part              Estimated cells  Cells     Estimated registers  Registers
+================  ===============  ========  ===================  ==========
+Transmit          13,000           19,220    5,000                5,327
+Receive           15,000           20,317    5,200                6,068
+Control           3,000            10,141    1,000                2,772
+Wrappers and top  -                249       -                    146
+Total             31,000           49,927    11,200               14,313
+================  ===============  ========  ===================  ==========
+
+Most of the growth is in three units. The B2 units hold 11,142 and 11,931 cells because each keeps a 1,536-bit
+accumulator and a 1,536-bit result (3,508 and 3,709 registers with their word and strobe copies) and gives every
+accumulator bit its own lane select and XOR, and the register map holds 8,343 cells and 1,733 registers where the
+estimate gave 3,000 cells to the whole control part. Together these three units hold 31,416 cells, more than the whole
+estimate, and the other units take 18,511.
+
+The specification's ``cells`` value of 62,000 is the planned size that the sign-off size check reads. The check counts
+the synthesized cells without buffers and ties and passes up to 1.5 times that value, which is 93,000. Run 10 counted
+the 50,044 cells of the flow netlist, 19% under the planned size. Cells that the layout adds are not counted against
+it.
+
+The ECO layout of run 10 holds 70,160 instances beside 147,384 fill cells. ``make instance-count`` sorts them from
+its DEF with ``scripts/instance_count.py``, and the next table is typed in from its output. An instance whose name is
+in the synthesized netlist counts as a synthesis cell, and the others are sorted by the name that each layout step
+gives them (``rebuffer``, ``fanout``, ``load_slew`` and ``max_cap`` for repair, ``input`` and ``output`` for port
+buffers, ``clkbuf`` and the clock script's own names for the trees, ``hold`` and ``eco_macro_hold`` for hold,
+``ANTENNA`` for diodes). The script fails on an instance that fits none of these.
+
+==================================================  ========
+Instances                                           Count
+==================================================  ========
+Logic cells from synthesis                          35,390
+Registers from synthesis, swapped to scan flops     14,313
+Buffers and tie cells from synthesis                9
+SRAM macros                                         8
+Repair buffers and inverters                        12,472
+Port buffers                                        522
+Clock tree buffers, feeds and schedule delays       4,728
+Hold buffers and delay cells                        658
+Tie cells added in the layout, at the SRAM pins     2,032
+Antenna diodes                                      28
+Total                                               70,160
+==================================================  ========
+
+Placement takes out all but 7 of the 5,446 synthesis buffers, and 341 inverters, and buffers the placed nets again.
+Of the repair cells 3,869 are inverters. The scan swap changes the master of every register and adds no instance.
+Detailed placement gives each of the 254 tied pins of every SRAM its own tie cell. The kit needs no tap cells.
 
 Clocks and modes
 ----------------
@@ -354,12 +464,9 @@ TX FIFO read           B_CLK of the four TX macros                    tx_clk    
 TX FIFO write          A_CLK of the four TX macros                    pcs_clk    −0.9 / −0.45
 RX FIFO write          A_CLK of the four RX macros                    rx_clk     −0.9 / −0.45
 RX FIFO read           B_CLK of the four RX macros                    pcs_clk    −0.9 / −0.45
-RX compaction loop     Fill count and placement buffer registers      rx_clk     0 / 0, from placed timing
-TX gearbox loop        Byte pointer and buffer registers              tx_clk     0 / 0, from placed timing
+RX compaction loop     Fill count and placement buffer registers      rx_clk     0 / 0
+TX gearbox loop        Byte pointer and buffer registers              tx_clk     0 / 0
 =====================  =============================================  =========  ===============================
-
-The loop offsets of 0 / 0 are first values only. They are fixed from placed timing before CTS, and the plan is updated
-with the values that CTS then targets.
 
 The checks use the macro's Liberty figures at a 0.19 ns clock transition, over the data transitions that a local flop
 gives, and the scan flop's figures into one macro pin (about 8 fF). The macro's setup times on address and data are
@@ -403,8 +510,60 @@ wire to the capture flop and that flop's own skew. Without the offset it would b
 the same paths have about 5.4 ns more. Every margin in the table is positive at both ends of the tolerance before the
 derate, and after it only the macro input hold at the late end can fall short, which hold repair closes.
 
-The loop groups sit at the domain mean, so the loop itself sees up to 0.3 ns of skew between its own registers at the
-two ends of the tolerance. That leaves 7.233 − 0.22 − 0.3 − 0.35 − 0.2 = 6.16 ns at slow for the loop logic.
+Loop groups
+~~~~~~~~~~~
+
+Both loop groups stay at the domain mean, 0 ns at slow and at fast, because neither loop needs skew. The worst path of
+each loop keeps more than 3.2 ns of setup slack at slow, and an offset would only move fast-corner hold margin from the
+loop onto the registers next to it. The figures below come from the ECO layout of run 10, timed by ``make loop-paths``
+in ``func`` with propagated clocks, one corner a session and the flow's own extraction. A loop path starts and ends at
+a loop register. In ``rx_payload`` these are the fill count, the pending flag, the placement buffer and the FIFO write
+enable, and in ``tx_spe_gearbox`` the byte pointer, the byte count ``available`` and the slot registers.
+
+==============  ==========================================================  ======  =========  =========
+Loop            Path                                                        Check   Slow (ns)  Fast (ns)
+==============  ==========================================================  ======  =========  =========
+RX compaction   ``compaction_fill[0]`` to ``compaction_buffer[69]``         Setup   +3.264     +5.471
+RX compaction   ``compaction_buffer[62]`` to ``compaction_buffer[190]``     Hold    +0.609     +0.211
+RX compaction   ``compaction_pending`` to ``fifo_write_enable``             Setup   +5.598     +6.429
+RX compaction   ``compaction_pending`` to ``fifo_write_enable``             Hold    +1.087     +0.421
+TX gearbox      ``available[1]`` to ``available[6]``                        Setup   +3.223     +5.440
+TX gearbox      ``slot[300]`` to itself                                     Hold    +0.696     +0.257
+TX gearbox      ``read_pointer`` to ``read_pointer[5]``                     Setup   +4.721     +6.063
+TX gearbox      ``read_pointer[0]`` to itself                               Hold    +0.765     +0.283
+==============  ==========================================================  ======  =========  =========
+
+The first two rows of each loop are its worst setup and hold paths, which are the same paths at both corners. The
+other rows are the worst paths into the FIFO write enable and around the byte pointer.
+
+To cover the tolerance, the clock pin of every register in a group is moved to each end of ±0.15 ns. The slack of each
+path inside the group, into it and out of it then changes by the difference between the moves of its two registers,
+and registers outside the group stay where they are. This is the arithmetic that ``make schedule-margin`` applies to
+the macro clock pins, which does not cover the loop groups. The offsets are those measured on the layout.
+
+==============  ======  ==================  ===========  ==========  ===========  ==========
+Group           Corner  Offsets (ns)        Early end    Early end   Late end     Late end
+                                            setup (ns)   hold (ns)   setup (ns)   hold (ns)
+==============  ======  ==================  ===========  ==========  ===========  ==========
+RX compaction   slow    −0.011 to +0.018    +3.057       +0.382      +3.264       +0.336
+RX compaction   fast    −0.003 to +0.012    +5.275       +0.035      +5.469       +0.019
+TX gearbox      slow    −0.019 to +0.032    +2.787       +0.326      +2.830       +0.346
+TX gearbox      fast    −0.013 to +0.004    +4.926       +0.007      +4.626       +0.016
+==============  ======  ==================  ===========  ==========  ===========  ==========
+
+Setup stays above 2.7 ns. Hold at fast comes down to 0.007 to 0.035 ns at the ends, and in every case the worst path
+is a scan connection across the group's edge, from a register's Q to the SCD pin of the next register in its chain,
+which ``func`` times although ``scan_en`` is 0. The loops' functional paths across the edge keep at least 0.051 ns. The
+move is applied to the slack as arithmetic, so a real delay at the late end would lose up to 0.008 ns more to the 5%
+derate, and every figure stays positive. The hold at the group's edge as placed, 0.151 to 0.188 ns at fast, is what
+the tolerance itself needs, so the schedule keeps both groups at 0 / 0 ns. ``make loop-paths`` fails when any of these
+figures falls below zero, and ``make signoff`` runs it.
+
+The figures put every register of a group at the same end. The registers hang on the domain's balanced tree and arrive
+within 0.051 ns of each other. A split of one group's registers to opposite ends of the tolerance, 0.3 ns apart, was
+not timed. For setup it is budgeted, because it leaves 7.233 − 0.22 − 0.3 − 0.35 − 0.2 = 6.16 ns at slow for the loop
+logic and the worst loop path would keep about 2.9 ns of slack. For hold it is not, because it would take up to 0.3 ns
+from paths inside the group, where the group's own scan connections have only 0.139 ns (RX) and 0.148 ns (TX) at fast.
 
 Port margins
 ~~~~~~~~~~~~
@@ -447,8 +606,9 @@ The interface specification and a SystemVerilog reference model come before the 
 line stream from the payload and configuration, computes B1, B2 and B3 independently of the RTL, and takes the
 received line stream back to payload, defects and counter values. The self-checking testbench is written from the
 specification by someone other than the RTL's author. Its four runs, each chosen by a ``+test=`` plusarg, took
-39.1 s together in the sign-off simulator in run 09, with other checks running beside them on the same cores. Phases that drive the line from the model's frame generator stop
-the clocks they do not need, which keeps the receive checks within that time.
+39.1 s together in the sign-off simulator in run 10, a whole sign-off run with other checks on the same cores, within
+the 40 s that sign-off sets for them. Phases that drive the line
+from the model's frame generator stop the clocks they do not need, which keeps the receive checks within that time.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +632,14 @@ the clocks they do not need, which keeps the receive checks within that time.
      - Payload start and forced underflows with ``TX_UNDERFLOWS``, random valid on a jittered pcs_clk, counter read
        and clear collisions, C2 writes during a frame, pcs_rst_n and tx_rst_n pulses shorter than the other side's
        clock period, tx_rst_n held (TX_INACTIVE), LOS and LOF timing, with the LOF clear counted again after a
-       short OOF
+       short OOF, then rx_rst_n in mid-frame while LOS and LOF are set, the first read after its release, the first
+       receiver status after it with LOS and LOF clear, OOF and LOP-P set and the sticky bits kept, and LOF counted
+       again from the release
+   * - ``make tx-read-latency``
+     - ``test=workload`` and ``test=transmit`` built from ``tb/bench.f`` with the TX FIFO read latency assertion
+       bound into the RTL's ``tx_spe_gearbox``. The word of every read request must be written into a gearbox slot by
+       the third tx_clk edge after the edge that registers the request (four cycles), and a flush drops the words in
+       flight. The sign-off testbench may not reach inside the design, so this assertion runs only here, on RTL
 
 Besides the testbench, the sign-off run covers the testbench on RTL and netlists, mutants from the first landing
 whose testbench passes (surviving mutants get better tests), coverage from RTL freeze on, equivalence, crossings,
