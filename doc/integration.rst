@@ -2,8 +2,8 @@ Galibier-WIS integration notes
 ==============================
 
 Galibier-WIS is a flat hard block, ``galibier_wis``, placed as a 4:1 strip between the PCS on its north side and the
-line-side serializer interface on its south side. Its core is about 3,600 x 900 um (estimate until the first
-synthesis, fixed at RTL freeze). It holds eight two-port SRAM macros and uses Metal1 to Metal5 for signals and
+line-side serializer interface on its south side. Its outline is 4,006.08 x 1,013.04 um, with a core of
+3,990.72 x 997.92 um. It holds eight two-port SRAM macros and uses Metal1 to Metal5 for signals and
 TopMetal1 for its supply pins. TopMetal2 is yours. What the block does at its ports and registers is specified in the
 Galibier-WIS interface, and how it is built in the Galibier-WIS plan.
 
@@ -12,8 +12,8 @@ Ports
 
 Every port is registered at its edge. The budgets count from the mean clock arrival at the block's registers. An input
 budget is the latest arrival of the data after that clock edge, and an output budget is the time your side needs
-before the next edge. Minimum delays are 0. The delivered Liberty views give the same port timing relative to the clock
-pins, with the block's insertion delay included.
+before the next edge. Minimum delays are 0. The delivered Liberty views give the same port timing relative to the
+clock pins, with the block's insertion delay included.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,11 @@ pins, with the block's insertion delay included.
      - scan_clk
      - 10.0 output delay
    * - West
-     - ``scan_en``, ``test_mode`` in
+     - ``scan_en`` in
+     - scan_clk
+     - Stable from 40 ns before to 40 ns after each capture edge (see Test)
+   * - West
+     - ``test_mode`` in
      - static
      - Held while a pattern shifts or captures
    * - North and south, centre
@@ -102,10 +106,84 @@ Clocks
      - South centre
      - Tester clock, used only while ``test_mode`` is high
 
-The planned mean insertion at the registers at slow is 2.2 ns for tx_clk and rx_clk, 2.0 ns for pcs_clk and 1.5 ns for
-hclk, and no sink exceeds 2.7 ns in either mode. The delivered Liberty views hold the measured figures. The block
-contains a useful-skew schedule on its macro clock pins and two loop register groups. It is delivered with planned and
-measured offsets and is internal, so you need not act on it.
+Balance your clock trees to the insertion delays below, which run from the clock port to the register clock pins of
+the routed block with its extracted parasitics. They come from the clock report of run 10. No sink exceeds 2.7 ns in
+either mode. In ``shift`` every domain is clocked by scan_clk through its own clock mux, so
+scan_clk reaches each domain with that domain's delay plus the feed from the scan_clk pin. The delivered Liberty views
+hold the same latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 17 17 17 17
+
+   * - Domain
+     - Mode
+     - Sinks
+     - Slow mean (ns)
+     - Slow range (ns)
+     - Fast mean (ns)
+     - Fast range (ns)
+   * - tx_clk
+     - func
+     - 5,189
+     - 2.263
+     - 1.317 to 2.304
+     - 0.981
+     - 0.562 to 1.000
+   * - rx_clk
+     - func
+     - 6,056
+     - 2.247
+     - 1.323 to 2.289
+     - 0.976
+     - 0.565 to 0.995
+   * - pcs_clk
+     - func
+     - 890
+     - 2.097
+     - 1.107 to 2.123
+     - 0.896
+     - 0.475 to 0.914
+   * - hclk
+     - func
+     - 2,194
+     - 1.802
+     - 1.757 to 1.834
+     - 0.772
+     - 0.749 to 0.783
+   * - scan_clk at tx_clk
+     - shift
+     - 5,189
+     - 2.305
+     - 1.359 to 2.346
+     - 1.000
+     - 0.581 to 1.020
+   * - scan_clk at rx_clk
+     - shift
+     - 6,056
+     - 2.289
+     - 1.365 to 2.331
+     - 0.995
+     - 0.585 to 1.014
+   * - scan_clk at pcs_clk
+     - shift
+     - 890
+     - 2.379
+     - 1.389 to 2.405
+     - 1.021
+     - 0.599 to 1.038
+   * - scan_clk at hclk
+     - shift
+     - 2,194
+     - 2.254
+     - 2.209 to 2.286
+     - 0.967
+     - 0.944 to 0.978
+
+The sinks include the SRAM clock pins, which the skew schedule clocks about 0.9 ns (slow) and 0.45 ns (fast) ahead
+of the other sinks of tx_clk, rx_clk and pcs_clk, so they set the low end of those ranges. The means leave them out.
+The schedule, with its planned and measured offsets, is delivered with the block and is internal, so you need not act
+on it.
 
 Resets
 ------
@@ -113,19 +191,57 @@ Resets
 ``tx_rst_n``, ``rx_rst_n`` and ``pcs_rst_n`` are asserted asynchronously and released through synchronisers inside the
 block, so you can drive them from any source. A pulse of any length takes effect. ``hresetn`` must be asserted
 asynchronously and released synchronously to hclk, as AHB-Lite requires, because it resets the hclk registers
-directly. It is timed as an hclk input for recovery and removal. Each reset acts on its own domain only, with the
-effects given in the Galibier-WIS interface, Resets. ``test_mode`` holds all four resets inactive.
+directly. It is timed as an hclk input for recovery and removal. Each reset acts on its own domain only, as the table
+shows. The Galibier-WIS interface, Resets, gives the full behaviour. ``test_mode`` holds all four resets inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 11 38 38
+
+   * - Reset
+     - Domain
+     - What it does alone
+     - What the other domains see
+   * - ``tx_rst_n``
+     - tx_clk
+     - Restarts the frame at row 0 with payload fill, flushes the read side of the TX FIFO and clears the REI sums
+     - ``pcs_tx_ready`` low until the flush ends, TX_INACTIVE at the AHB side after two frame times
+   * - ``rx_rst_n``
+     - rx_clk
+     - Puts the framer out of frame with LOF and LOS clear and the pointer in LOP, and flushes the RX FIFO write side
+     - ``pcs_rx_valid`` low until the flush ends, LOS at the AHB side and RDI-L on the line after two frame times
+   * - ``pcs_rst_n``
+     - pcs_clk
+     - Empties the PCS gearbox and flushes the TX FIFO write side and the RX FIFO read side
+     - Underflow and a restart of the transmitted payload by its start rule
+   * - ``hresetn``
+     - hclk
+     - Returns every register to its reset value, clears counters and sticky bits
+     - The reset configuration is sent to the transmitter and receiver
 
 Supply
 ------
 
-The supply pins are the TopMetal1 vertical straps, 4 um wide, one VDD and one VSS in every 75.6 um along the strip. The macros'
-array supply is connected to VDD inside the block. Connect the straps from your TopMetal2 grid.
+The supply pins are the TopMetal1 vertical straps, 4 um wide, one VDD and one VSS in every 75.6 um along the strip.
+The macros' array supply is connected to VDD inside the block. Connect the straps from your TopMetal2 grid.
 
 The static IR-drop figures of the block assume your TopMetal2 straps cross its TopMetal1 straps every 100 um, with a
 via at every crossing of like nets. Those crossings are the feed points of the analysis. The block meets a drop of
 3% per rail from those feed points, and the drop of your own grid up to them comes on top. A coarser TopMetal2 pitch
 invalidates the block's figures.
+
+Because the drops of the two levels add, the 3% per rail is shared. The block takes 1% of it and leaves 2% to your
+grid up to the feed points. Its own drop is 0.073% on VDD and on VSS in run 10, with the power of the sustained
+workload (112 mW at typical). The block's sign-off limit is the full 3%, so the 1% share is a plan figure that the
+block meets with margin, not a bar that its sign-off holds.
+
+Layers
+------
+
+The block's signals and its power grid below TopMetal1 use Metal1 to Metal5, and its supply straps use TopMetal1. The
+abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole core, apart from the pins. TopMetal2 is free over the
+whole block for your grid and your routing. The signal pins sit on Metal4 at the north and south edges and on Metal3
+at the west edge.
 
 Test
 ----
@@ -133,10 +249,36 @@ Test
 The block has full scan with 16 muxed-D chains. Each chain stays within one clock domain and holds 860 to 1,097 flops
 (the delivered scan report gives the exact lengths). To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock
 ``scan_clk``. To capture, hold ``test_mode`` at 1, drop ``scan_en`` to 0 for one scan_clk edge and raise it again.
-``scan_en`` must be stable for one scan_clk period around every capture edge. While ``test_mode`` is high the
-functional ports are driven and strobed on scan_clk with the same 10.0 ns budgets as the scan ports. In functional mode
-hold ``test_mode`` and ``scan_en`` at 0. ``scan_out`` then follows the last flop of each chain and carries no
-meaning. Capture timing, including the paths between the four functional domains, is closed inside the block.
+While ``test_mode`` is high the functional ports are driven and strobed on scan_clk with the same 10.0 ns budgets as
+the scan ports. In functional mode hold ``test_mode`` and ``scan_en`` at 0. ``scan_out`` then follows the last flop of
+each chain and carries no meaning. Capture timing, including the paths between the four functional domains, is closed
+inside the block.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. Change it no later
+than one scan_clk period (40 ns) before a capture edge and no earlier than one period after it. Like the port budgets,
+both times count from the mean clock arrival at the block's registers. ``make capture-timing`` times
+``scan_en`` as a scan_clk input to each of the 14,326 pins that it reaches (14,313 scan flops and 13 clock gates)
+against that window. The margins below are from the ECO layout of the current build in run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 30 22
+
+   * - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Latest settling after the port (ns)
+     - Worst slew at the pins (ns)
+   * - Slow
+     - 26.071
+     - 40.218
+     - 11.711
+     - 0.892
+   * - Fast
+     - 33.669
+     - 40.066
+     - 4.793
+     - 0.388
 
 Hand-off views
 --------------
@@ -157,11 +299,125 @@ Skew schedule                 Every macro clock pin group and loop register grou
 
 The fast views combine the standard cells at −40 °C with the macros' fast library, which the PDK only has at −55 °C.
 No view models the capture mode.
+To time the netlist with your own tools, read the SDC of the views and not the constraints in the repository, which
+need the sign-off command's SDC helper.
+
+Timing model accuracy
+---------------------
+
+Each timing model is written from the finished layout in a session that loads only its own corner, so the fast model
+holds the fast clock-to-output delays. That session reads the mode's constraints without their input driving cells,
+so no driver delay is counted into the arcs from the clock pins. The setup and hold values count from the edge at the
+block's clock pin and already hold the block's 5% on-chip variation derate. The clock-to-output arcs hold underated
+delays, so your timer must derate them by 0.95 early and 1.05 late, as the block's constraints do, and must not derate
+the setup and hold checks (``-cell_check``).
+
+``make view-check`` compares every model with the layout that it came from. For each mode and corner it runs two
+timing sessions with only that corner loaded. One reads the routed block with the SPEF of the views, and the other
+reads the model as the only instance of a wrapper netlist. Both read the constraints that the model was written from,
+so every input switches with zero slew and every port carries 15 fF. For each port the check takes the setup and hold
+needed at the port against the edge at the clock port, and the longest and shortest clock-to-output delay, each the
+worst over every register that the port reaches. Input delays and clock uncertainty drop out of these figures. The
+check fails when a port figure differs by more than 10 ps, or when the model needs less hold or gives a longer
+shortest clock-to-output than the block by more than 0.5 ps, a margin for the rounding of the model's tables. It also
+fails when a port or a port group is missing on either side. ``make view-check-test`` lowers the hold of
+``line_rx_data[0]`` by 20 ps in a copy of the fast ``func`` model and must see the check fail.
+
+The table gives the worst figure of each port group in run 10 in ns, and the difference of model and block in ps. A
+positive difference is pessimistic for setup, hold and the longest clock-to-output, and a negative one for the
+shortest clock-to-output. The typical corner was compared too, and no group differs there by more than 0.6 ps. Over
+the 6,231 port figures of all three corners, no model figure is more than 4.5 ps pessimistic or more than 0.1 ps
+optimistic, apart from the line and PCS resets.
+
+====================  =====  ===================  ==========  ==========  ==========  ==========  ==========  ==========
+Port group            Mode   Quantity             Slow        Slow        Slow        Fast        Fast        Fast
+                                                  model       block       diff.       model       block       diff.
+====================  =====  ===================  ==========  ==========  ==========  ==========  ==========  ==========
+pcs_tx in             func   setup                -0.250      -0.250      0.0         -0.116      -0.116      0.0
+pcs_tx in             func   hold                 1.467       1.467       0.0         0.601       0.601       0.0
+pcs_rx and ready out  func   clock-to-output max  4.166       4.163       +2.8        1.583       1.582       +0.7
+pcs_rx and ready out  func   clock-to-output min  2.732       2.732       0.0         1.087       1.087       0.0
+line_tx out           func   clock-to-output max  3.236       3.233       +2.8        1.308       1.308       +0.3
+line_tx out           func   clock-to-output min  2.712       2.712       0.0         1.114       1.114       0.0
+line_rx in            func   setup                -1.152      -1.152      0.0         -0.476      -0.476      0.0
+line_rx in            func   hold                 1.638       1.638       0.0         0.658       0.658       0.0
+AHB in                func   setup                0.240       0.240       0.0         0.039       0.039       0.0
+AHB in                func   hold                 1.238       1.238       0.0         0.502       0.502       0.0
+AHB out               func   clock-to-output max  3.376       3.376       0.0         1.288       1.287       +0.2
+AHB out               func   clock-to-output min  2.670       2.670       0.0         1.038       1.038       0.0
+AHB reset             func   setup                0.947       0.947       0.0         0.349       0.349       0.0
+AHB reset             func   hold                 1.046       1.046       0.0         0.433       0.433       0.0
+line and PCS resets   func   setup                -0.819      1.333       -2152.8     -0.396      0.497       -893.2
+scan in               func   setup                0.161       0.161       0.0         -0.081      -0.081      0.0
+scan in               func   hold                 1.725       1.725       0.0         0.726       0.726       0.0
+scan out              func   clock-to-output max  5.596       5.593       +2.3        2.075       2.075       0.0
+scan out              func   clock-to-output min  2.689       2.689       0.0         1.058       1.058       0.0
+pcs_tx in             shift  setup                -0.571      -0.571      0.0         -0.249      -0.249      0.0
+pcs_tx in             shift  hold                 1.821       1.821       0.0         0.749       0.749       0.0
+pcs_rx and ready out  shift  clock-to-output max  4.518       4.518       +0.3        1.730       1.730       +0.3
+pcs_rx and ready out  shift  clock-to-output min  3.053       3.053       0.0         1.220       1.220       0.0
+line_tx out           shift  clock-to-output max  3.236       3.233       +2.9        1.309       1.309       +0.4
+line_tx out           shift  clock-to-output min  2.712       2.712       0.0         1.115       1.115       0.0
+line_rx in            shift  setup                -1.152      -1.152      0.0         -0.477      -0.477      0.0
+line_rx in            shift  hold                 1.638       1.638       0.0         0.659       0.659       0.0
+AHB in                shift  setup                -0.183      -0.183      0.0         -0.138      -0.138      0.0
+AHB in                shift  hold                 1.705       1.705       0.0         0.698       0.698       0.0
+AHB out               shift  clock-to-output max  3.843       3.843       0.0         1.483       1.483       +0.1
+AHB out               shift  clock-to-output min  3.093       3.093       0.0         1.215       1.215       0.0
+scan in               shift  setup                0.161       0.161       0.0         -0.082      -0.082      0.0
+scan in               shift  hold                 1.726       1.726       0.0         0.727       0.727       0.0
+scan out              shift  clock-to-output max  5.596       5.593       +2.4        2.075       2.075       0.0
+scan out              shift  clock-to-output min  2.977       2.977       0.0         1.214       1.214       0.0
+====================  =====  ===================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The constraints bound ``tx_rst_n``, ``rx_rst_n`` and ``pcs_rst_n`` to one tx_clk period up to their reset
+synchronisers, without clock latency. The model turns that bound into a setup check against the clock pin of the
+reset's own domain, which counts the clock latency to the synchroniser. Its setup values are therefore smaller than
+the block's by exactly that latency (0.78 to 2.15 ns), and the check accepts the difference only where it equals the
+latency within 10 ps. To keep the bound at the top, allow for the block's own delay from the pin (the block column,
+1.333 ns at slow) and not for the model's setup value.
+
+Timed again with the sign-off constraints on both sides, which drive every input through an ``sg13g2_buf_4``, the
+models stayed within 6.6 ps of the block on the layout of run 10, in a session outside ``make view-check``. The
+shortest clock-to-output was then up to 3.2 ps longer in the model and the hold at the rx_clk inputs up to 0.8 ps
+lower, because your timer sees the model's clock pins as lumped capacitances while the block's clock nets are
+resistive. Keep at least 5 ps of hold margin on paths to and from the block's ports when you time with the models.
+
+The SDC of the views serves flat timing of the routed netlist. It reads in a plain OpenROAD or OpenSTA session with
+the netlist, the SPEF of the corner and the standard-cell and SRAM Liberty of the corner, and OpenROAD also needs the
+technology, standard-cell and SRAM LEF. It needs no project script and no variable, because the clocks are already
+propagated and every port delay names its reference register clock pin. On the views of the layout of run 10, read in
+a session of their own, both SDCs gave no message in OpenROAD 26Q2 and OpenSTA 3.1.0 at slow and fast. ``check_setup``
+listed only the resets without an input delay, which carry a maximum delay or are held by ``test_mode``, and the clock
+ports that the mode leaves unused. In ``func`` at slow the worst setup and hold slack were 1.858 ns and 0.316 ns, the
+same as with the repository's constraints read through the helper. The reference pins were picked at the slow corner
+and lie up to 10 ps from the mean clock arrival at fast (scan_clk), so the port budgets at fast can differ from the
+block's sign-off by that much. Because the SDC names pins inside the block, it cannot be read with the timing models
+alone.
+
+The views and the block's sign-off use the standard-cell Liberty of the ihp-sg13g2 platform of the OpenROAD flow
+scripts (revision 0.1.3). The PDK's own copy in ``libs.ref`` is revision 0.1.4, with different tables. With it the
+block's worst hold slack at fast, timed with the SDC and SPEF of the views, is 20 ps lower in ``func`` (0.076 ns
+against 0.096 ns) and 37 ps lower in ``shift`` (0.057 ns against 0.094 ns). Read the platform's files to reproduce the
+block's figures.
 
 What is not covered
 -------------------
 
-The eight macros are not covered by scan, and the flops that capture their outputs take unknown values in test
-patterns.
-Their BIST ports are tied off inside the block and are not at the ports, so the macros cannot be tested by BIST from
-the chip. Their ``A_DLY`` and ``B_DLY`` inputs are tied to 1, as the macro's datasheet requires.
+The following are left to you or were not checked at block level.
+
+* Memory test. The eight macros are not covered by scan. Their BIST ports are tied off inside the block and are not
+  at the ports, so the chip has no test access to the macros, by BIST or otherwise. Their ``A_DLY`` and ``B_DLY``
+  inputs are tied to 1, as the macro's datasheet requires.
+* Unknown values in capture. The 256 flops that capture the macros' read data (``captured_data`` in each FIFO) take
+  unknown values in a capture cycle, because the macros are not initialised by scan. Your pattern generator must
+  treat them as unknown sources and mask what they reach. No patterns were generated for the block and capture was
+  timed but not simulated.
+* The kit's extra DRC rules ran once on the finished GDS, outside the sign-off run, with the main rules. All 862
+  rules passed with no marker (run 10 record). The macros were black boxes there too.
+* Metal density. The block carries filler cells but no metal fill, and the kit's density rules were not run on it.
+  Fill the block's area with the rest of the chip.
+* The macros are black boxes in the block's DRC and LVS. Only their pins, their spacing to the block's metal and
+  shorts to their metal are checked.
+* The IR-drop figure holds only for the feed points described under Supply, and the power figure behind it leaves
+  out glitch power.
