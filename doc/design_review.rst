@@ -3,7 +3,8 @@ Galibier-WIS design review
 
 The plan was reviewed against the Galibier-WIS hand-off sheet before design work started. Each finding was shown
 with a concrete failing case, and the plan was fixed for every one. R1 to R11 come from the first review. S1 to S4
-come from a second review of the revised plan. A run named ``test=...`` is a testbench run chosen by that plusarg. Each
+come from a second review of the revised plan, and L1 to L6 from a review of the signed-off layout, its constraints,
+scripts, run records and documents. A run named ``test=...`` is a testbench run chosen by that plusarg. Each
 of those runs passes on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist.
 The layout figures come from the whole sign-off runs and the project's own reports on the finished layout.
 
@@ -110,11 +111,57 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - A capture timing run (test_mode 1, scan_en 0, scan_clk in every domain) closed for setup and hold, paths
        between domains included, with domain means within 0.3 ns of each other.
-     - The capture timing script on the ECO's layout in run 08: hold +0.079 ns at fast, domain means within
-       0.125 ns
+     - ``make capture-timing`` on the ECO's layout in run 10, one corner a session: hold +0.108 ns at fast, domain
+       means within 0.125 ns
    * - S4
      - If a configuration register used a synchronised reset, a write accepted in the first hclk cycle after
        hresetn could be lost.
      - Serious
      - Every hclk register that a bus write can reach is reset directly by hresetn.
      - ``test=resets``, a write of a non-default value in the first cycle after hresetn, then read back
+   * - L1
+     - Both modes hold ``scan_en`` by case analysis, so its input delay timed nothing. Its slew and the settling of
+       its tree at the scan enable of 14,313 flops and 13 clock gates were judged nowhere, though the tester is only
+       told to keep it stable for one scan_clk period around each capture edge.
+     - Serious
+     - The capture timing check releases ``scan_en`` and times it as a scan_clk input to every pin that it reaches,
+       changing one period before and after each capture edge, with its slew held to the Liberty limits.
+     - ``make capture-timing`` in run 10: setup +26.070 ns at slow, hold +40.066 ns at fast, slew 0.892 ns at
+       most. ``make scan-enable-timing-test`` fails it with a budget of 0 ns
+   * - L2
+     - The testbench no longer checked that rx_rst_n clears a set LOF, since LOF cleared by itself before that reset.
+       A receiver whose reset left LOF set passed every run.
+     - Serious
+     - The transmit run asserts rx_rst_n in mid-frame with LOS and LOF set, reads the defects in the first hclk cycle
+       after the release and again after the first receiver status, and counts LOF again from the release.
+     - ``test=transmit``. A copy of the RTL whose rx_rst_n leaves LOF set fails it
+   * - L3
+     - The plan still called the 0 / 0 offsets of the RX compaction and TX gearbox groups first values, and the
+       schedule record said that the ends of the tolerance were not timed, so the decision for the two loops named
+       in the requirements had no figures. The TX FIFO read latency had no check.
+     - Minor
+     - The loops are timed on the finished layout at slow and fast, with each group at either end of its
+       tolerance, and the plan keeps both groups at 0 with those figures. An assertion in the RTL testbench holds
+       every TX FIFO read to four tx_clk cycles.
+     - ``make loop-paths`` in run 10: RX loop setup +3.264 ns at slow, TX loop +3.223 ns, hold at the ends of the
+       tolerance at least +0.007 ns at fast. ``make tx-read-latency``, and ``make tx-read-latency-test`` on a copy
+       with one more read stage
+   * - L4
+     - The README called the ``cells`` value of 62,000 a ceiling that the layout's 70,160 instances exceed. That value
+       is the planned size of synthesized cells without buffers and ties, which sign-off allows up to 1.5 times.
+     - Minor
+     - The plan gives the size of every unit from a synthesis that keeps each module, and the layout's instances by
+       the step that added them. The README is worded from those figures.
+     - ``make unit-sizes`` and ``make instance-count`` in run 10
+   * - L5
+     - The kit's extra DRC rules had never run on the layout, since the sign-off run leaves them out at this size.
+     - Minor
+     - They run once before hand-off from a sign-off configuration of their own.
+     - ``signoff run signoff/galibier_wis.extra_drc.toml --only drc`` on the GDS of run 10's layout: 862 rules, no
+       marker
+   * - L6
+     - The README's picture showed mostly power grid, so the placement of the units could not be seen.
+     - Minor
+     - The picture is drawn from the ECO layout without the grid, with the macros, the port groups and each unit
+       group in a colour of its own.
+     - ``runs/layout.png``, drawn by ``make eco``

@@ -165,7 +165,9 @@ stitching now passes over any flop whose data input comes from a macro output wh
 Layout reports
 --------------
 
-Four scripts read the finished layout with extracted parasitics at the slow and fast corners.
+These scripts read the finished layout with extracted parasitics at the slow and fast corners, each corner in a
+session of its own unless a row says otherwise. ``make signoff`` runs every one of them, and ``make selftests`` runs
+the tests that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -173,24 +175,70 @@ Four scripts read the finished layout with extracted parasitics at the slow and 
 
    * - Target
      - What it checks
-     - Result of run 07 (ed9bea5)
+     - Result of run 10 (b768a8f)
    * - ``make reports``
      - Insertion delay at every sink (at most 2.7 ns) and skew among unscheduled sinks (at most 0.6 ns) per domain
        in both modes, domain means in capture within 0.3 ns, every scheduled group within 0.15 ns of its plan, and
-       hold cells at most 8% of the standard-cell area
+       hold cells at most 8% of the standard-cell area. Both corners in one session
      - PASS, 2.405 ns, 0.096 ns, 0.125 ns, 0.57%
    * - ``make capture-timing``
      - Setup and hold of the capture pulse, with scan_clk clocking every domain and ``scan_en`` low, paths between
        domains included
-     - PASS, hold +0.079 ns at fast
+     - PASS, setup +25.726 ns at slow, hold +0.108 ns at fast
+   * - ``make capture-timing``, second pass
+     - ``scan_en`` released from its constant and timed as a scan_clk input to every pin that it reaches, changing
+       one period (``SCAN_ENABLE_BUDGET``, 40 ns) before and after each capture edge, and its tree's slew against the
+       Liberty limits. Fails when a scan flop or clock gate is not reached or a reached pin has no timed path
+     - PASS, 14,326 pins, setup +26.070 ns at slow, hold +40.066 ns at fast
    * - ``make schedule-margin``
-     - Hold and setup into and out of every macro with its clock pins moved to either end of the 0.15 ns tolerance,
-       at both corners
-     - PASS, after the ECO's delay cells at the RX FIFO write inputs
-   * - ``make reports-test``, ``make capture-timing-test``, ``make schedule-margin-test``
-     - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%, a 1 ns tolerance) or 1 ns more
-       hold uncertainty
-     - PASS, each refused
+     - Hold and setup into and out of every macro with its clock pins moved to either end of the 0.15 ns tolerance.
+       Both corners in one session
+     - PASS
+   * - ``make loop-paths``
+     - The RX compaction and TX gearbox loops, and the paths into, inside and out of each loop group, with the group
+       at its measured offsets and moved to either end of the 0.15 ns tolerance
+     - PASS, loop setup +3.264 and +3.223 ns at slow, hold at the ends +0.007 ns at least (fast)
+   * - ``make view-check``
+     - Every timing model against the routed block, port by port, in both modes at every corner
+     - PASS, 105 group figures, 3 explained, the rest within 10 ps, no hold figure optimistic
+   * - ``make instance-count``
+     - Sorts the layout's instances by the step that added them and fails on one that fits no step
+     - PASS, 70,160 instances beside 147,384 fill cells
+   * - ``make capture-timing-test``, ``make scan-enable-timing-test``
+     - The capture check with 1 ns more hold uncertainty, and its second pass with a ``scan_en`` budget of 0 ns.
+       Each must fail at both corners
+     - PASS, capture hold -0.764 ns at slow and -0.892 ns at fast, ``scan_en`` setup -13.930 and -6.331 ns
+   * - ``make reports-test``, ``make schedule-margin-test``, ``make loop-paths-test``
+     - The same with a limit set out of reach (insertion 1.0 ns, hold area 0.1%, a 1 ns tolerance)
+     - PASS, insertion 2.304 ns over 1.0, 0.57% over 0.1%, 8 macro group corners and 4 loop group ends refused
+   * - ``make view-check-test``, ``make instance-count-test``
+     - A fast ``func`` model whose hold at ``line_rx_data[0]`` is lowered by 20 ps, and a DEF without instances
+     - PASS, the lowered hold found 20 ps optimistic, the empty DEF refused
+
+TX FIFO read latency
+--------------------
+
+``tb/tx_read_latency_check.sv`` binds an assertion into the RTL's ``tx_spe_gearbox``. The word of every read request
+that the FIFO takes must be written into a gearbox slot by the third tx_clk edge after the edge that registers the
+request, and the slot must then hold that word. A flush drops the words in flight, as the FIFO does. The assertion is
+RTL-only, because a netlist has neither the module nor its slots, and the sign-off testbench may not reach inside the
+design, so only ``tb/bench.f`` lists the file. ``make tx-read-latency`` builds the testbench from ``tb/bench.f`` in
+the simulator and runs ``test=workload`` and ``test=transmit``, the two runs that read from the FIFO. It passes when
+both end with BENCH PASS, the assertion reports the first word and no error is printed. ``make tx-read-latency-test``
+applies ``tests/cases/tx_read_delay.patch`` to a copy of the RTL, which adds one register stage to the TX FIFO read
+path, and passes only when the assertion fails in ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Result in run 10
+   * - ``make tx-read-latency``
+     - PASS, the first word in its slot at edge 3 after its request in both runs
+   * - ``make tx-read-latency-test``
+     - PASS, the assertion failed at 442.7 ns on the request of edge 28. The testbench alone finds this copy only
+       through underflows, 1.38 ms into the run
 
 Not covered
 -----------
