@@ -70,11 +70,60 @@ one. The committed flow gives, from ``make reports``::
     rx_fifo_read   pcs_clk  fast    -0.45   -0.417   -0.359   pass
     hold area: final, 1438 cells, 13860 um2 of 1430874 um2 standard-cell area, 0.97%
 
+Ends of the tolerance
+---------------------
+
+On the ECO layout of run 10 every scheduled group was timed with its clock pins moved to
+each end of its ±0.15 ns tolerance. ``make schedule-margin`` does this for the four macro
+groups, with both corners loaded in one session, and moves each group by the distance of
+its farthest pin. ``make loop-paths`` does it for the two loop groups, one corner a session
+as sign-off reads them, and moves each register by its own distance to the end. Both apply
+the move to the slack of the paths into and out of the group, and the loop check also to
+the paths inside it. Before these checks no end of the tolerance had been timed.
+
+===================  ======  ========================  =======================
+Group                Corner  Least setup at an end     Least hold at an end
+===================  ======  ========================  =======================
+TX FIFO read         slow    1.644 ns                  0.135 ns
+TX FIFO read         fast    5.056 ns                  0.020 ns
+TX FIFO write        slow    9.353 ns                  0.112 ns
+TX FIFO write        fast    10.936 ns                 0.033 ns
+RX FIFO write        slow    4.071 ns                  0.062 ns
+RX FIFO write        fast    5.556 ns                  0.021 ns
+RX FIFO read         slow    5.862 ns                  0.127 ns
+RX FIFO read         fast    9.981 ns                  0.030 ns
+RX compaction loop   slow    3.057 ns                  0.336 ns
+RX compaction loop   fast    5.275 ns                  0.019 ns
+TX gearbox loop      slow    2.787 ns                  0.326 ns
+TX gearbox loop      fast    4.626 ns                  0.007 ns
+===================  ======  ========================  =======================
+
+Every group passes at both ends and both corners. Hold at fast is what the tolerance uses
+up. Into the macros it is hold on address and data at the late end, and at the loop groups
+it is a scan connection across the group's edge (Q to the SCD pin of the next register in
+the chain), which ``func`` times with ``scan_en`` at 0. The loops' functional paths across
+the edge keep at least 0.051 ns, from a copy of the script limited to D pins, run on the
+same layout outside the build. The loop report gives::
+
+    loop paths: tx_gearbox    fast tx_clk mean 0.980 ns, group offsets -0.013 to +0.004 ns, plan +0.00
+    loop paths: tx_gearbox    fast early end -0.15 ns: setup 4.926 hold 0.007 ns pass
+    loop paths: tx_gearbox    fast early end hold from u_tx_spe_gearbox.slot[508]$_DFFE_PP0P_/Q to u_tx_frame_builder.u_b2.result[312]$_DFF_PP0_/SCD
+    loop paths: rx_compaction fast late  end +0.15 ns: setup 5.469 hold 0.019 ns pass
+    loop paths: rx_compaction fast late  end hold from u_rx_fifo.macro_write_data[67]$_DFF_PP0_/Q to u_rx_payload.compaction_buffer[151]$_DFFE_PP0P_/SCD
+
+The loops' own worst paths keep 3.264 ns (RX) and 3.223 ns (TX) of setup at slow and
+0.211 ns and 0.257 ns of hold at fast, so the loop groups stay at 0 / 0 ns. The plan gives
+the loop paths and the figures at each end. ``make loop-paths-test`` runs the loop check
+with a tolerance of 1 ns, which it refuses with hold at fast down to -0.843 ns.
+
 Not checked
 -----------
 
 The loop groups keep their plan of 0 / 0 ns, so they sit inside the balanced trees (within
-0.036 ns) and were not moved. Offsets at the two ends of the tolerance were not timed
-separately. All figures rest on the flow's own extraction. The fast offsets lie 0.03 to
+0.051 ns in run 10) and were not moved. A split of one loop group's registers to opposite
+ends of the tolerance was not timed. It would take up to 0.3 ns from hold inside the group,
+where the group's scan connections have 0.139 ns (RX) and 0.148 ns (TX) at fast. The moves
+at the ends are arithmetic on the slack, so the 5% derate on a real delay, up to 0.008 ns,
+is left out. All figures rest on the flow's own extraction. The fast offsets lie 0.03 to
 0.09 ns late of their plan, because the branches slow down less than the trees from fast to
 slow, and the slow ones up to 0.1 ns early, so the margin left is about 0.05 ns on both.
