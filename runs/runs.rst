@@ -109,6 +109,15 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0
      - 70,160
      - 1,438,627 um2 of cells (55.5%)
+   * - 11
+     - Release 1.0, whole sign-off and release bars
+     - 1.854 worst (func, slow)
+     - 0.0
+     - 0.103
+     - 0
+     - 0
+     - 70,160
+     - 1,438,627 um2 of cells (55.5%)
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
