@@ -810,7 +810,8 @@ are clustered by location, at most eight to a cluster, and each cluster gets a n
 parent net of the nearest 1.0 leaf buffer of the domain that drives no gated, scheduled or macro sink and whose
 parent keeps at most eight loads. The new leaf then has the same parent and about the same insertion delay as its
 1.0 siblings. The stronger ``sg13g2_buf_4`` is used because a new leaf often drives a longer wire to its group than
-the 1.0 leaves do, and ``sg13g2_buf_2`` leaves broke the 150 ps clock slew limit at the typical corner. The new sinks are unscheduled. The project's clock report on the ECO layout must show insertion of at
+the 1.0 leaves do, and ``sg13g2_buf_2`` leaves broke the 150 ps clock slew limit at the typical corner. A leaf whose
+parent lies more than 100 um away, or whose cluster spans more than 100 um, is an ``sg13g2_buf_8``. The new sinks are unscheduled. The project's clock report on the ECO layout must show insertion of at
 most 2.7 ns at every sink, skew within 0.6 ns among each domain's unscheduled sinks, and every scheduled sink within
 0.15 ns of its offset, at both corners. Reset pins and scan enables are fed the same way, from one new buffer on a
 1.0 net of the same signal, through a tree of new buffers with at most eight loads each.
@@ -824,7 +825,10 @@ Timing and sign-off
 ~~~~~~~~~~~~~~~~~~~
 
 Timing repair on the ECO layout may add and size only new cells. The 1.0 instances and nets are dont_touch, so a
-miss on a 1.0 path is shown and not repaired. The mux in front of the line output flops adds about 0.2 ns to the 1.0
+miss on a 1.0 path is shown and not repaired. The new flops are held in place and at their size while repair runs,
+because their clock leaves are built before it: left free, repair moved flops of the pattern registers up to 700 um
+from their leaves. Repair buffers their outputs instead. The cells that repair adds or sizes up are then legalised
+with the fill taken out within 20 um of them, and the stage lists every new cell that this moves by more than 20 um. The mux in front of the line output flops adds about 0.2 ns to the 1.0
 paths into them, which had more than 1.8 ns of slack. The tap buffers add one load to each 1.0 net that they join,
 and the ECO script reports the fanout, slew and capacitance of every such net.
 
