@@ -146,7 +146,7 @@ ci-layout:
 	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test
 
 # Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco

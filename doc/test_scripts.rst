@@ -263,6 +263,25 @@ obstructions layer by layer and every pin section with its antenna figures, and 
 ``make test-pattern-abstract-test`` runs it on the 1.0 abstract against itself, which must pass, and on a copy with
 one added Metal3 obstruction of 20 by 0.2 um, which must fail.
 
+Saturation of the pattern error counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No simulation reaches the 4,294,967,295 errors of ``PATTERN_ERRORS`` (3,452 frames of an inverted line) or the
+4,194,303 of the receiver side's sum, which needs a handshake stalled for over three frames. ``make
+test-pattern-saturation`` proves both by induction (depth 4, from reset) on the patched RTL, with properties bound
+into ``wis_pattern_regs`` and ``rx_pattern_checker`` from ``eco/formal/``. Each property compares the register with
+the value that the Galibier-WIS interface (Line test pattern, Registers) gives it from its value and inputs one
+clock before: the 32-bit counter loses no increment below saturation, stops at its maximum and keeps an increment
+at the clearing edge; the 22-bit sum, which is built from a 7-bit add and a 15-bit increment selected by the carry,
+loses nothing below saturation, stops at its maximum, restarts with the word of the launching edge and is copied
+whole into the held sum; and no word counts more than 72. The properties reach the registers only, so the count of
+each word and the crossing between the two domains are left to the testbench.
+
+``make test-pattern-saturation-test`` runs both proofs on copies of the units with one fault each, listed in
+``eco/formal/faults.tsv``: a counter that wraps, an increment lost at the clearing edge, a sum that wraps, and a
+carry that does not reach the upper bits of the sum. Each must fail, and each failed with the property that names
+the fault. Both targets run in continuous integration.
+
 Not covered
 -----------
 

@@ -102,8 +102,21 @@ test-pattern-signoff: test-pattern-checks
 	signoff run signoff/galibier_wis_test_pattern.toml -j $(SIGNOFF_JOBS) --record
 
 
-# Testbench, coverage and mutants of the patched design
+# Saturation of the 32-bit error counter and of the 22-bit sum behind it, proved by induction on the patched RTL,
+# since no simulation reaches 4,294,967,295 errors
+.PHONY: test-pattern-saturation test-pattern-saturation-test
+TP_FORMAL := $(TP_BUILD)/formal
+
+test-pattern-saturation: $(TP_SRC)/.patched
+	@eco/formal/prove_units.sh $(TP_SRC)/rtl $(TP_FORMAL)/proof
+
+# Each proof must fail on a copy of its unit with one of the faults in eco/formal/faults.tsv
+test-pattern-saturation-test: $(TP_SRC)/.patched
+	@eco/formal/fault_test.sh eco/formal/faults.tsv $(TP_SRC)/rtl $(TP_FORMAL)
+
+# Testbench, coverage and mutants of the patched design, and the saturation proofs
 ci-test-pattern: test-pattern-source
+	$(MAKE) --no-print-directory test-pattern-saturation test-pattern-saturation-test
 	signoff run signoff/galibier_wis_test_pattern.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-test-pattern -j $(SIGNOFF_JOBS)
 include eco/layout.mk
