@@ -203,22 +203,24 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - New checks ride in existing runs, each pattern phase stays under four frames where a later check needs the
        frame, reset checks come at the end of a run with only relock checked, and no existing check is shortened.
-     - The bench time of the ECO's sign-off run in run 12: 37.9 s, within 40 s, with 44 to 49 s seen in runs
-       on a loaded machine
+     - The bench time in run 13: 69.3 s in the ECO's sign-off run and 55.6 s with the bench run alone, against
+       47.5 s alone for the unchanged 1.0 runs on the same host, so 40 s is missed there by both releases and the
+       miss is listed. Run 12, on an earlier host, gave 37.9 s
    * - P1
      - The plan let the router move neighbouring 1.0 nets and sized its net goal for them, against the rule that only
        changed nets are routed. Antenna repair could put diodes on 1.0 nets.
      - Serious
      - Only new nets and 1.0 nets that gained or lost a pin are routed again, with every other wire in place.
        Antennas are repaired on new nets only, and a 1.0 net that breaks the rule is listed.
-     - The ECO stage holds the wire of every 1.0 net that keeps its pins while it routes. Run 12: 2 of 70,415 such
-       nets changed, and sign-off's ``nets_rerouted`` is 2,133
+     - The ECO stage holds the wire of every 1.0 net that keeps its pins while it routes. Run 13: the stage lists
+       5 of 70,415 such nets whose wire record changed, each by one or two repeated copies of a via patch rectangle
+       that it had, with no shape removed or moved in the DEF, and sign-off's ``nets_rerouted`` is 2,066
    * - P2
      - The sign-off goals (2,500 cells, 4,000 nets) lay 56% and 100% above the plan's estimates (1,600 and 2,000), so
        an ECO far over its plan would pass.
      - Serious
      - The estimates are upper bounds with their parts listed (2,000 cells, 2,400 nets), and the goals equal them.
-     - Sign-off's frozen check and goals in run 12: 1,897 cells added, 2,133 nets rerouted, no cell moved
+     - Sign-off's frozen check and goals in run 13: 1,823 cells added, 2,066 nets rerouted, no cell moved
    * - P3
      - New flops would join the nearest 1.0 ``scan_en`` net with no fanout limit, so 133 checker flops could load one
        net that may not be buffered. New leaf buffers could take a parent net past eight loads.
@@ -241,8 +243,9 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - The plan expects the runs to end over 40 s and lists the miss with its measured figure, with no check
        shortened.
-     - The bench time of the ECO's sign-off run in run 12: 37.9 s, within 40 s, with 44 to 49 s seen in runs
-       on a loaded machine
+     - The bench time in run 13: 69.3 s in the ECO's sign-off run and 55.6 s with the bench run alone, against
+       47.5 s alone for the unchanged 1.0 runs on the same host, so 40 s is missed there by both releases and the
+       miss is listed. Run 12, on an earlier host, gave 37.9 s
    * - P6
      - A reset of the receive side alone makes the framer search again, and tx_rst_n or a stopped rx_clk moves the
        frame phase, so the plan's claim that no check needs a new framing was false.
@@ -269,7 +272,9 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Minor
      - The specification states both. Only hclk stopped or hresetn held can stall the handshake, and the 1.0
        counters behave the same way.
-     - None. The case needs hclk stopped for over three frames, and is listed as not tested
+     - ``make test-pattern-saturation`` proves that the sum stops at 4,194,303 and the counter at its maximum,
+       with no count lost below either. A handshake stalled for over three frames needs hclk stopped that long, is
+       not simulated, and is listed as not tested
    * - P10
      - The three counts of one bit error can fall on both sides of a receiver status, so a check that reads after
        one status can see 1 or 2.

@@ -127,6 +127,15 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0
      - 1.0: 70,160; 1.1: 72,050
      - 1.1: 1,471,751 um2 of cells (56.3%)
+   * - 13
+     - Release 1.0 and the release 1.1 ECO with its new flops held during repair, whole sign-off and release runs
+     - 1.0: 1.854; 1.1: +0.550 ns worst (func, slow)
+     - 0.0
+     - 1.0: 0.103; 1.1: +0.087 ns
+     - 0
+     - 0
+     - 1.0: 70,160; 1.1: 71,975
+     - 1.1: 1,470,992 um2 of cells (56.3%)
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

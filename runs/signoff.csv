@@ -20,16 +20,16 @@ galibier_wis_test_pattern,bench_rx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_rx_payload_mbps,9584.64
 galibier_wis_test_pattern,bench_tx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_tx_payload_mbps,9584.64
-galibier_wis_test_pattern,cell_area_um2,1.47175e+06
+galibier_wis_test_pattern,cell_area_um2,1.47099e+06
 galibier_wis_test_pattern,core_area_um2,3.98242e+06
 galibier_wis_test_pattern,die_area_um2,4.05832e+06
 galibier_wis_test_pattern,excepted_endpoints,1012
 galibier_wis_test_pattern,exceptions,14
-galibier_wis_test_pattern,hold_slack_ns,0.086917
+galibier_wis_test_pattern,hold_slack_ns,0.086618
 galibier_wis_test_pattern,max_delays_ns,7.233
 galibier_wis_test_pattern,period_ns,7.233
-galibier_wis_test_pattern,power_mw,110.415
-galibier_wis_test_pattern,setup_slack_ns,0.715347
+galibier_wis_test_pattern,power_mw,110.349
+galibier_wis_test_pattern,setup_slack_ns,0.550261
 galibier_wis_test_pattern,synth_cells,57024
 galibier_wis_test_pattern,timed_endpoints,73579
-galibier_wis_test_pattern,wire_length_um,5.13426e+06
+galibier_wis_test_pattern,wire_length_um,5.12289e+06
