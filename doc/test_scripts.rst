@@ -253,7 +253,12 @@ added stands in for it.
 The ECO stage stops with an error on a register of a new unit whose name the whole patched synthesis does not have,
 which was seen to fail on a unit netlist with a renamed register, and on a 1.0 cell that moved or changed its master
 (fill aside). That second guard was not seen to fail on a bad input, and sign-off's frozen check, which counts the
-same cells, is the one relied on. It also stops when a port net gains or loses a pin, which keeps every pin section of
+same cells, is the one relied on. ``make test-pattern-guard-test`` tries it: it runs the stage on a copy of the 1.0
+layout with one register of ``u_rx_framer.line_word`` half a site off the grid (``eco/guard_fault.tcl``) and passes
+only if the stage stops at that guard. It fails. The stage locks every 1.0 cell before it legalises, so the register
+stayed where it was, the guard found nothing moved, and the stage ran to its end and stopped at the final placement
+check (one cell off the site grid), after the router had left 5 violations. The test stays in as a listed
+miss, outside ``make selftests``. It also stops when a port net gains or loses a pin, which keeps every pin section of
 the abstract equal to 1.0's. That guard was not seen to fail either, and ``make test-pattern-abstract`` checks the
 pin sections it protects. The stage also reports the fanout, slew and capacitance of every 1.0 net that
 gained or lost a pin.

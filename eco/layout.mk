@@ -68,6 +68,24 @@ $(TP_BUILD)/eco.odb: $(TP_BUILD)/eco.stamp
 
 $(TP_BUILD)/eco.def $(TP_BUILD)/eco.v $(TP_BUILD)/scan_chains.tsv: $(TP_BUILD)/eco.odb ;
 
+# The guard against a moved 1.0 cell must stop the ECO stage on a start layout with one 1.0 register off the grid,
+# which the stage's legalisation moves
+.PHONY: test-pattern-guard-test
+TP_GUARD := $(TP_BUILD)/guard_test
+test-pattern-guard-test: $(TP_UNIT_DATA) $(TP_START_FILES)
+	@rm -rf $(TP_GUARD) && mkdir -p $(TP_GUARD)/logs
+	@BUILD=$(TP_GUARD) GUARD_START=$(TP_START)/eco.odb GUARD_OUT=$(TP_GUARD)/start.odb \
+	    $(call layout,eco/guard_fault.tcl) > $(TP_GUARD)/logs/fault.log 2>&1 || (tail -20 $(TP_GUARD)/logs/fault.log; exit 1)
+	@grep -h '^guard fault:' $(TP_GUARD)/logs/fault.log
+	@if BUILD=$(TP_GUARD) PATTERN_START=$(TP_GUARD)/start.odb PATTERN_START_CHAINS=$(TP_START)/scan_chains.tsv \
+	    PATTERN_CONNECTIONS=$(TP_CONNECTIONS) PATTERN_UNITS="$(TP_UNIT_DATA)" \
+	    $(call layout,$(TP_ECO_SCRIPT)) > $(TP_GUARD)/logs/eco.log 2>&1; then \
+	    echo "test-pattern-guard-test: FAIL, the ECO stage finished with a 1.0 cell off the grid"; exit 1; fi
+	@grep -h '^pattern eco: 1.0 cell .* moved from' $(TP_GUARD)/logs/eco.log | head -n 3
+	@grep -q 'pattern eco: [1-9][0-9]* 1.0 cells moved and' $(TP_GUARD)/logs/eco.log \
+	    || { tail -5 $(TP_GUARD)/logs/eco.log; echo "test-pattern-guard-test: FAIL, the stage stopped for another reason"; exit 1; }
+	@echo "test-pattern-guard-test: PASS, the stage refused the moved 1.0 cell"
+
 # Merge the GDS with the 1.0 rule, in a make whose build is this one. The layout is given as old there,
 # so that no 1.0 stage is considered for it.
 $(TP_BUILD)/eco.gds: $(TP_BUILD)/eco.odb scripts/merge_gds.py
