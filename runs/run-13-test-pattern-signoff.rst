@@ -126,6 +126,9 @@ Not checked and weaknesses
   20,000 random cycles, not on a proof; the project's equivalence proof of the ECO netlist ended EQUIVALENT.
 * Four mutants of the patched design survive (10, 19, 21 and 23), with the reasoning of run 12.
 * The ECO stage's guards against a moved 1.0 cell and a changed port net were not seen to fail on a bad input.
+  ``make test-pattern-guard-test``, run after this release run on a copy of its 1.0 layout with one register of
+  ``u_rx_framer.line_word`` half a site off the grid, fails: the register stayed where it was, since the stage locks
+  every 1.0 cell, and the stage stopped at its final placement check, not at the guard.
 * As for 1.0: metal density, the inside of the SRAM macros in DRC and LVS, glitch power, and IR drop for any feed
   other than the assumed straps at 100 um. The kit's extra DRC rules are covered below.
 
