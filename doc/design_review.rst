@@ -159,7 +159,8 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Minor
      - They run once before hand-off from a sign-off configuration of their own.
      - ``signoff run signoff/galibier_wis.extra_drc.toml --only drc`` on the GDS of run 10's layout: 862 rules, no
-       marker
+       marker. For release 1.1, ``signoff/galibier_wis_test_pattern.extra_drc.toml`` on the ECO's GDS of run 13: 862
+       rules, no marker
    * - L6
      - The README's picture showed mostly power grid, so the placement of the units could not be seen.
      - Minor

@@ -464,8 +464,9 @@ The following are left to you or were not checked at block level.
   unknown values in a capture cycle, because the macros are not initialised by scan. Your pattern generator must
   treat them as unknown sources and mask what they reach. No patterns were generated for the block and capture was
   timed but not simulated.
-* The kit's extra DRC rules ran once on the finished GDS, outside the sign-off run, with the main rules. All 862
-  rules passed with no marker (run 10 record). The macros were black boxes there too.
+* The kit's extra DRC rules ran once on each finished GDS, outside the sign-off run, with the main rules. All 862
+  rules passed with no marker on the 1.0 GDS (run 10 record) and on the 1.1 GDS (run 13 record). The macros were
+  black boxes there too.
 * Metal density. The block carries filler cells but no metal fill, and the kit's density rules were not run on it.
   Fill the block's area with the rest of the chip.
 * The macros are black boxes in the block's DRC and LVS. Only their pins, their spacing to the block's metal and

@@ -130,9 +130,19 @@ Not checked and weaknesses
   ``u_rx_framer.line_word`` half a site off the grid, fails: the register stayed where it was, since the stage locks
   every 1.0 cell, and the stage stopped at its final placement check, not at the guard.
 * As for 1.0: metal density, the inside of the SRAM macros in DRC and LVS, glitch power, and IR drop for any feed
-  other than the assumed straps at 100 um. The kit's extra DRC rules are covered below.
+  other than the assumed straps at 100 um.
 
 The kit's extra DRC rules
 -------------------------
 
-Not yet run on the ECO's GDS when this record was written.
+After the release run, ``signoff run signoff/galibier_wis_test_pattern.extra_drc.toml --only drc`` ran with 4 jobs
+on the ECO's GDS of this run (SHA-256 a330c4c3...), from 11:36 to 14:19, alone but for a continuous integration run
+and the project's self-tests in its first half hour. All 862 rules of the main and extra rule sets passed with no
+marker, and the GDS matched the database::
+
+    PASS  drc          3 of 3 items passed, 9592 s
+       pass gds/wires | 0 shapes of the database are missing from the GDS
+       pass gds/cells | 0 cells differ between the GDS and the database
+       pass deck | ran 862 KLayout rules; markers in build/signoff/extra_drc_test_pattern/drc
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
