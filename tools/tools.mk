@@ -10,8 +10,8 @@ LOG_CHECK := tools/check_log.sh
 # Synthesize: $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3)
 
-# Run a layout script: $(call layout,SCRIPT)
-layout = $(LAYOUT) $(1)
+# Run a layout script: $(call layout,SCRIPT), from LAYOUT_DIR where a build sets one
+layout = $(if $(LAYOUT_DIR),env -C $(LAYOUT_DIR) )$(LAYOUT) $(1)
 
 # Simulate a netlist from an unknown state: $(call simulate_netlist,FILE_LIST,TOP,NETLIST,PLUSARGS)
 simulate_netlist = poppy sim -f $(1) $(3) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(4)
