@@ -120,3 +120,4 @@ ci-test-pattern: test-pattern-source
 	signoff run signoff/galibier_wis_test_pattern.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-test-pattern -j $(SIGNOFF_JOBS)
 include eco/layout.mk
+include release_1_2/layout.mk

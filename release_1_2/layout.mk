@@ -1,0 +1,109 @@
+# Release 1.2: the next base layout, built by the 1.0 stages from the patched RTL
+
+# The stages run from a folder of links in which flow/settings.tcl is the settings file of 1.2, so the 1.0 stage
+# scripts read it in place of their own and stay as they are.
+R12_BUILD := $(abspath build/galibier_wis_1_2)
+R12_RUN := $(R12_BUILD)/run
+R12_SETTINGS := release_1_2/settings.tcl
+R12_PICTURE := runs/layout_1_2.png
+R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) DESIGN_JSON=$(TP_DESIGN_JSON) RTL_FILES="$(TP_RTL_FILES)" \
+    SETTINGS=$(R12_SETTINGS) LAYOUT_DIR=$(R12_RUN) PICTURE=$(R12_PICTURE)
+R12_LINKED := constraints scripts tests release_1_2
+
+.PHONY: r12-run r12-synth r12-place r12-route r12-eco r12-views r12-views-commit r12-checks r12-signoff ci-r12-layout
+
+# Folder of links
+r12-run:
+	@mkdir -p $(R12_RUN)/flow
+	@for script in flow/*.tcl; do \
+	    test $$script = flow/settings.tcl || ln -sfn $(CURDIR)/$$script $(R12_RUN)/$$script; \
+	done
+	@ln -sfn $(CURDIR)/$(R12_SETTINGS) $(R12_RUN)/flow/settings.tcl
+	@for folder in $(R12_LINKED); do ln -sfn $(CURDIR)/$$folder $(R12_RUN)/$$folder; done
+
+# Hooks join the inputs of the stages that run them
+$(R12_BUILD)/place_global.stamp: release_1_2/capture_registers.tcl
+$(R12_BUILD)/stitch.stamp: release_1_2/scan_enable_tree.tcl release_1_2/spares.tcl
+$(R12_BUILD)/cts.stamp: release_1_2/spares_hold.tcl
+
+# Stages
+r12-synth: test-pattern-source
+	$(R12_MAKE) synth
+
+r12-place: r12-run test-pattern-source
+	$(R12_MAKE) dplace
+
+r12-route: r12-run test-pattern-source
+	$(R12_MAKE) route
+
+r12-eco: r12-run test-pattern-source
+	$(R12_MAKE) eco
+
+# Metal fill of the finished layout, in the GDS alone
+R12_REL := build/galibier_wis_1_2
+$(R12_BUILD)/filled.gds: $(R12_BUILD)/eco.gds release_1_2/metal_fill.py
+	@echo "fill: $<"
+	klayout -zz -r release_1_2/metal_fill.py -rd input=$< -rd output=$@ > $(R12_BUILD)/logs/fill.log 2>&1 \
+	    || (tail -20 $(R12_BUILD)/logs/fill.log; rm -f $@; exit 1)
+	@grep -h '^fill:' $(R12_BUILD)/logs/fill.log
+
+# Hand-off views: those of 1.0's flow, the covering abstract, the filled GDS and the table of spare cells
+r12-views: r12-eco
+	$(R12_MAKE) views $(R12_BUILD)/filled.gds
+	@mkdir -p $(R12_BUILD)/views/handoff
+	python3 release_1_2/covering_abstract.py $(R12_REL)/views/galibier_wis.lef $(R12_REL)/views/handoff/galibier_wis.lef
+	cp $(R12_BUILD)/filled.gds $(R12_BUILD)/views/handoff/galibier_wis.gds
+	python3 release_1_2/spare_reach.py $(R12_REL)/eco.def --lef $(KIT_LEFS) --table $(R12_REL)/views/spares.csv
+
+# Copy the abstract, the timing models, the skew schedule and the spare table into the repository
+r12-views-commit: r12-views
+	@mkdir -p views/release_1_2
+	rm -f views/release_1_2/*.lef views/release_1_2/*.lib
+	cp $(R12_BUILD)/views/handoff/galibier_wis.lef $(R12_BUILD)/views/*.lib $(R12_BUILD)/views/skew_schedule.csv \
+	    $(R12_BUILD)/views/spares.csv views/release_1_2/
+
+# The base's own targets: read data loads, the scan_en tree, the spares' reach and the abstract's cover
+.PHONY: r12-base-checks r12-exclusion-test
+r12-base-checks: r12-run
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) $(call layout,release_1_2/base_report.tcl) > $(R12_BUILD)/logs/base_report.log 2>&1 \
+	    ; status=$$?; grep '^base report' $(R12_BUILD)/logs/base_report.log; exit $$status
+	python3 release_1_2/spare_reach.py $(R12_REL)/eco.def --lef $(KIT_LEFS)
+	python3 release_1_2/abstract_check.py $(R12_REL)/views/handoff/galibier_wis.lef --def $(R12_REL)/eco.def
+
+# The project's checks on the 1.2 layout, as on 1.0, with scan_en held to 4 ns
+r12-checks: r12-views test-pattern-latency
+	$(R12_MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check SCAN_ENABLE_LIMIT=4.0
+	$(R12_MAKE) scan-shift four-state equiv CHECK_STEP=eco
+	$(MAKE) r12-base-checks
+
+# Each exclusion of the spares by name must still refuse a register that is not a spare but breaks its rule: a scan
+# flop tied as a spare flop is, on no chain and off scan_en, under another name
+R12_FAULT := unclocked_register
+r12-exclusion-test: r12-run
+	@echo "r12-exclusion-test: adding $(R12_FAULT), tied as a spare flop is, to the placed and the finished layout"
+	@for step in placed eco; do \
+	    cd $(R12_RUN) && BUILD=$(R12_BUILD) FAULT_STEP=$$step FAULT_REGISTER=$(R12_FAULT) \
+	        $(call layout,release_1_2/exclusion_fault.tcl) > $(R12_BUILD)/logs/exclusion_fault_$$step.log 2>&1 \
+	        || { tail -20 $(R12_BUILD)/logs/exclusion_fault_$$step.log; exit 1; }; cd $(CURDIR); \
+	done
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) CHECK_STEP=placed_fault CHECK_SDC=constraints/galibier_wis.func.sdc \
+	    $(call layout,flow/ci_checks.tcl) > $(R12_BUILD)/logs/exclusion_ci.log 2>&1; \
+	    if ! grep -q '^  $(R12_FAULT)/CLK$$' $(R12_BUILD)/logs/exclusion_ci.log \
+	        || ! grep -q '^check: FAIL constraints leave' $(R12_BUILD)/logs/exclusion_ci.log; then \
+	        echo "r12-exclusion-test: FAIL, the unclocked-register check passed $(R12_FAULT)"; exit 1; fi
+	@echo "r12-exclusion-test: unclocked-register check refused $(R12_FAULT)"
+	@if python3 scripts/check_floorplan.py --def $(R12_REL)/placed_fault.def --chains $(R12_REL)/scan_chains.tsv \
+	    --settings $(R12_SETTINGS) > $(R12_BUILD)/logs/exclusion_floorplan.log 2>&1 \
+	    || ! grep -q ' 1 scan flops are in no chain' $(R12_BUILD)/logs/exclusion_floorplan.log; then \
+	    echo "r12-exclusion-test: FAIL, the floorplan check passed $(R12_FAULT)"; exit 1; fi
+	@echo "r12-exclusion-test: floorplan check refused $(R12_FAULT) on no chain"
+	@if python3 scripts/instance_count.py $(R12_REL)/synth/galibier_wis.v $(R12_REL)/placed_fault.def \
+	    > $(R12_BUILD)/logs/exclusion_count.log 2>&1 || ! grep -q 'unsorted $(R12_FAULT) ' $(R12_BUILD)/logs/exclusion_count.log; then \
+	    echo "r12-exclusion-test: FAIL, the instance count sorted $(R12_FAULT)"; exit 1; fi
+	@echo "r12-exclusion-test: instance count refused $(R12_FAULT)"
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) CAPTURE_STEP=eco_fault CAPTURE_CORNER=slow \
+	    $(call layout,scripts/capture_timing.tcl) > $(R12_BUILD)/logs/exclusion_capture.log 2>&1; \
+	    if ! grep -q '^scan enable timing: FAIL.*flops reached' $(R12_BUILD)/logs/exclusion_capture.log; then \
+	    echo "r12-exclusion-test: FAIL, the capture timing's scan_en check passed $(R12_FAULT)"; exit 1; fi
+	@echo "r12-exclusion-test: scan_en check of the capture timing refused $(R12_FAULT)"
+	@echo "r12-exclusion-test: PASS, every exclusion refused a register outside the spares"
