@@ -11,7 +11,25 @@ puts "check: constraints $::env(CHECK_SDC) on $::env(CHECK_STEP)"
 
 # Fail on endpoints without a constraint
 with_output_to_variable setup_text {
-    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+
+# Pass over the spare flops of release 1.2 by name, whose clock pins are tied low on purpose, and the count of
+# unclocked pins when they are all that it counts
+set spare_clocks 0
+set lines {}
+foreach line [split $setup_text "\n"] {
+    if {[regexp {^\s+spare_[0-9]+_flop[0-9]+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend lines $line
+    }
+}
+set setup_text [join [lmap line $lines {
+    expr {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks ? [continue] : $line}
+}] "\n"]
+if {$spare_clocks} {
+    puts "check: $spare_clocks clock pins of spare flops passed over"
 }
 if {[string trim $setup_text] ne ""} {
     puts $setup_text

@@ -61,6 +61,10 @@ set scan_misses {}
 set expected {}
 foreach {kind pattern} {flop sg13g2_sdf* gate sg13g2_slgcp*} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern" *] {
+        # Spare flops hold SCE on their cluster's tie cell, never on scan_en, so they are passed over by name
+        if {[regexp {^spare_[0-9]+_flop[0-9]+$} [get_full_name $cell]]} {
+            continue
+        }
         dict set expected [get_full_name [get_pins -of_objects $cell -filter "name == SCE"]] $kind
     }
 }
@@ -135,6 +139,11 @@ foreach {side label delay extreme} [list max setup [expr {$period - $budget}] ma
         puts [format "scan enable timing: %-4s %-5s worst %7.3f ns, %d failing, %d untimed, %s %.3f ns after the port" \
             $corner $label $worst $failing $untimed [expr {$side eq "max" ? "latest" : "earliest"}] \
             [tcl::mathfunc::$extreme {*}$delays]]
+        # Hold the latest arrival to a ceiling where the build sets one
+        if {$side eq "max" && [info exists ::env(SCAN_ENABLE_LIMIT)] && [tcl::mathfunc::max {*}$delays] > $::env(SCAN_ENABLE_LIMIT)} {
+            lappend scan_misses [format "%s: latest %.3f ns after the port, over %s ns" $corner [tcl::mathfunc::max {*}$delays] \
+                $::env(SCAN_ENABLE_LIMIT)]
+        }
         if {$failing || $untimed} {
             lappend scan_misses "$corner $label: $failing failing, $untimed untimed"
             report_checks -from [get_ports scan_en] -corner $corner -path_delay $side -group_path_count 3 -format end

@@ -228,7 +228,9 @@ def main():
         passed(f"signals on {settings['signal_layers']}, supply up to TopMetal1, nothing on TopMetal2")
 
     # Scan chains, traced from each scan_in to its scan_out
-    scan_flops = {name for name, item in design["components"].items() if item[0].startswith("sg13g2_sdf")}
+    # Spare flops are scan flops on no chain by design, with every input tied, so they are passed over by name
+    scan_flops = {name for name, item in design["components"].items()
+                  if item[0].startswith("sg13g2_sdf") and not re.match(r"spare_\d+_flop\d+$", name)}
     plain_flops = [name for name, item in design["components"].items() if item[0].startswith("sg13g2_dfrbp")]
     if plain_flops:
         fail(f"{len(plain_flops)} flops were not swapped to scan flops, such as {plain_flops[0]}")

@@ -14,7 +14,11 @@ ADDED = [
     ("Port buffers", re.compile(r"^(input|output)\d+$")),
     ("Repair buffers and inverters", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|split|wire)\d+$")),
     ("Antenna diodes", re.compile(r"^ANTENNA_")),
+    ("scan_en tree buffers", re.compile(r"^scan_enable_(level\d+|trunk)_\d+$")),
 ]
+
+# Spare clusters are counted apart by name, before the tie cells, since each cluster carries its own
+SPARES = ("Spare cells", re.compile(r"^spare_\d+_[a-z]+\d+$"))
 ORDER = [
     "Logic cells from synthesis",
     "Registers from synthesis",
@@ -26,6 +30,8 @@ ORDER = [
     "Hold buffers and delay cells",
     "Tie cells added in the layout",
     "Antenna diodes",
+    "scan_en tree buffers",
+    "Spare cells",
 ]
 
 
@@ -89,6 +95,8 @@ def main():
     for name, master in layout.items():
         if re.match(r"^sg13g2_(fill|decap)_", master):
             fill += 1
+        elif SPARES[1].match(name):
+            counts[SPARES[0]] += 1
         elif name in synthesis:
             counts[synthesis_kind(synthesis[name])] += 1
         elif master.startswith("sg13g2_tie"):
