@@ -107,3 +107,24 @@ r12-exclusion-test: r12-run
 	    echo "r12-exclusion-test: FAIL, the capture timing's scan_en check passed $(R12_FAULT)"; exit 1; fi
 	@echo "r12-exclusion-test: scan_en check of the capture timing refused $(R12_FAULT)"
 	@echo "r12-exclusion-test: PASS, every exclusion refused a register outside the spares"
+
+# The whole sign-off run of 1.2
+r12-signoff: r12-checks
+	signoff run signoff/galibier_wis_1_2.toml -j $(SIGNOFF_JOBS) --record
+
+# The abstract check must refuse the 1.0 abstract, which leaves room inside the core, and a covering abstract with
+# one more obstruction beside the pin line_rx_data[0] on Metal4
+.PHONY: r12-abstract-test
+r12-abstract-test:
+	@mkdir -p $(R12_BUILD)/checks
+	@if python3 release_1_2/abstract_check.py views/galibier_wis.lef --def $(R12_REL)/eco.def \
+	    > $(R12_BUILD)/checks/abstract_1_0.log; then \
+	    echo "r12-abstract-test: FAIL, the 1.0 abstract passed"; exit 1; fi
+	@grep '^abstract check: FAIL' $(R12_BUILD)/checks/abstract_1_0.log | cut -c1-160
+	@awk '/^  OBS/ {inside = 1} {print} inside && $$0 == "    LAYER Metal4 ;" {print "     RECT  2011.98 0 2012.18 0.72 ;"; inside = 0}' \
+	    views/release_1_2/galibier_wis.lef > $(R12_BUILD)/checks/abstract_blocked.lef
+	@if python3 release_1_2/abstract_check.py $(R12_BUILD)/checks/abstract_blocked.lef --def $(R12_REL)/eco.def \
+	    > $(R12_BUILD)/checks/abstract_blocked.log; then \
+	    echo "r12-abstract-test: FAIL, the blocked pin passed"; exit 1; fi
+	@grep 'line_rx_data\[0\]' $(R12_BUILD)/checks/abstract_blocked.log
+	@echo "r12-abstract-test: PASS, the 1.0 abstract and the blocked pin were refused"
