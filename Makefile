@@ -129,24 +129,25 @@ include eco/test_pattern.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern selftests
+.PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 selftests
 
+# Continuous integration follows release 1.2, the next base. Releases 1.0 and 1.1 are rebuilt by make signoff.
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-test-pattern
 
-# Bench, coverage and mutants
-ci-function:
-	signoff run signoff/galibier_wis.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+# Bench, coverage and mutants on the RTL of release 1.2
+ci-function: test-pattern-source
+	signoff run signoff/galibier_wis_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
-# Flow through detailed placement, its checks, equivalence and the early sign-off run
-ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	$(MAKE) scan-shift four-state
-	signoff run signoff/galibier_wis.toml --early $(BUILD)/placed.def --out build/signoff/ci-early -j 4
+# Flow of release 1.2 through detailed placement, its checks, equivalence and the early sign-off run
+ci-layout: r12-run test-pattern-source
+	$(R12_MAKE) ci-flow
+	$(R12_MAKE) equiv
+	$(R12_MAKE) scan-shift four-state
+	signoff run signoff/galibier_wis_1_2.toml --early $(R12_REL)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test released-gds-test r12-exclusion-test r12-abstract-test
 
 # Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco
@@ -197,11 +198,14 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	done
 	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
-# Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout of 1.0, and the
-# same for the line test pattern ECO of release 1.1. The 1.0 layout is built first, since the ECO starts from it.
+# Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout of 1.0, the same
+# for the line test pattern ECO of release 1.1 and for the base layout of release 1.2, side by side at five sign-off
+# jobs each. The 1.0 layout is built first, since the ECO starts from it and 1.2 keeps its pins. The 1.0 and 1.1 GDS
+# must then equal the released ones.
 signoff:
 	$(MAKE) eco
-	$(MAKE) -j 2 signoff-1.0 test-pattern-signoff
+	$(MAKE) -j 3 signoff-1.0 test-pattern-signoff r12-signoff SIGNOFF_JOBS=5
+	$(MAKE) released-gds
 
 signoff-1.0:
 	$(MAKE) eco
@@ -213,10 +217,30 @@ signoff-1.0:
 # The release runs: the whole sign-off of both layouts, then the release bars of each, which leave nothing open
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 release-1.0 release-test-pattern
+	$(MAKE) -j 3 release-1.0 release-test-pattern release-1.2 SIGNOFF_JOBS=5
 
 release-1.0:
 	signoff run signoff/galibier_wis.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 release-test-pattern:
 	signoff run signoff/galibier_wis_test_pattern.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_test_pattern
+
+release-1.2:
+	signoff run signoff/galibier_wis_1_2.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1_2
+
+# The rebuilt 1.0 and 1.1 GDS against the SHA-256 of the released ones
+.PHONY: released-gds released-gds-test
+RELEASED_GDS := runs/released_gds.sha256
+
+released-gds:
+	@sha256sum --check $(RELEASED_GDS)
+
+# A copy of the 1.0 GDS with one byte more must fail
+released-gds-test:
+	@mkdir -p build/checks
+	@cp build/galibier_wis/eco.gds build/checks/eco_changed.gds
+	@printf '\0' >> build/checks/eco_changed.gds
+	@sed 's|build/galibier_wis/eco.gds|build/checks/eco_changed.gds|' $(RELEASED_GDS) > build/checks/released_changed.sha256
+	@if sha256sum --check --quiet build/checks/released_changed.sha256 2>/dev/null; then \
+	    echo "released-gds-test: FAIL, the changed GDS passed"; exit 1; fi
+	@echo "released-gds-test: PASS, the changed GDS was refused"
