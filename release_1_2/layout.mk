@@ -62,9 +62,15 @@ r12-views-commit: r12-views
 	cp $(R12_BUILD)/views/handoff/galibier_wis.lef $(R12_BUILD)/views/*.lib $(R12_BUILD)/views/skew_schedule.csv \
 	    $(R12_BUILD)/views/spares.csv views/release_1_2/
 
-# The base's own targets: read data loads, the scan_en tree, the spares' reach and the abstract's cover
+# The base's own targets: the macro offset windows of placed timing, read data loads, the scan_en tree, the spares'
+# reach and the abstract's cover
 .PHONY: r12-base-checks r12-exclusion-test
 r12-base-checks: r12-run
+	@for corner in slow fast; do \
+	    cd $(R12_RUN) && BUILD=$(R12_BUILD) WINDOW_CORNER=$$corner $(call layout,release_1_2/schedule_window.tcl) \
+	        > $(R12_BUILD)/logs/schedule_window_$$corner.log 2>&1; status=$$?; cd $(CURDIR); \
+	    grep '^schedule window' $(R12_BUILD)/logs/schedule_window_$$corner.log; test $$status = 0 || exit 1; \
+	done
 	@cd $(R12_RUN) && BUILD=$(R12_BUILD) $(call layout,release_1_2/base_report.tcl) > $(R12_BUILD)/logs/base_report.log 2>&1 \
 	    ; status=$$?; grep '^base report' $(R12_BUILD)/logs/base_report.log; exit $$status
 	python3 release_1_2/spare_reach.py $(R12_REL)/eco.def --lef $(KIT_LEFS)
