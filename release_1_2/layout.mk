@@ -24,7 +24,7 @@ r12-run:
 # Hooks join the inputs of the stages that run them
 $(R12_BUILD)/place_global.stamp: release_1_2/capture_registers.tcl
 $(R12_BUILD)/stitch.stamp: release_1_2/scan_enable_tree.tcl release_1_2/spares.tcl
-$(R12_BUILD)/cts.stamp: release_1_2/spares_hold.tcl
+$(R12_BUILD)/cts.stamp: release_1_2/loop_scan_delays.tcl release_1_2/spares_hold.tcl
 
 # Stages
 r12-synth: test-pattern-source

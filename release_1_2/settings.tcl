@@ -81,7 +81,7 @@ set place_density 0.62
 set stage_hooks {
     place_global {release_1_2/capture_registers.tcl}
     stitch {release_1_2/scan_enable_tree.tcl release_1_2/spares.tcl}
-    cts {release_1_2/spares_hold.tcl}
+    cts {release_1_2/loop_scan_delays.tcl release_1_2/spares_hold.tcl}
 }
 
 # Load the libraries and a saved step

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(hold|eco_hold|eco_macro_hold)[0-9_]} [$inst getName]]} {
+    if {[regexp {^(hold|eco_hold|eco_macro_hold|loop_scan_delay_)[0-9_]} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_cells
     }

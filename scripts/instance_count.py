@@ -10,7 +10,7 @@ import sys
 ADDED = [
     ("Clock tree buffers, feeds and schedule delays",
      re.compile(r"^(clkbuf_|.*_pad_\d+$|.*_macro_driver\d*$|scan_feed_|eco_.*_clk_tree_|(eco_)?u_.*_u_macro_[AB]_CLK_(pad\d+_)?\d+$)")),
-    ("Hold buffers and delay cells", re.compile(r"^(hold\d+|eco_hold\d*|eco_macro_hold\d*)$")),
+    ("Hold buffers and delay cells", re.compile(r"^(hold\d+|eco_hold\d*|eco_macro_hold\d*|loop_scan_delay_\d+)$")),
     ("Port buffers", re.compile(r"^(input|output)\d+$")),
     ("Repair buffers and inverters", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|split|wire)\d+$")),
     ("Antenna diodes", re.compile(r"^ANTENNA_")),
