@@ -5,7 +5,9 @@ The plan was reviewed against the Galibier-WIS hand-off sheet before design work
 with a concrete failing case, and the plan was fixed for every one. R1 to R11 come from the first review. S1 to S4
 come from a second review of the revised plan, and L1 to L6 from a review of the signed-off layout, its constraints,
 scripts, run records and documents. E1 to E5 come from a review of the change request for the line test pattern of
-release 1.1, and P1 to P15 from a review of the plan for that change, made before its design work started. A run named ``test=...`` is a testbench run chosen by that plusarg. Each
+release 1.1, and P1 to P15 from a review of the plan for that change, made before its design work started. B1 to
+B11 come from a review of the plan for the next base layout, release 1.2. A run named ``test=...`` is a testbench run
+chosen by that plusarg. Each
 of those runs passes on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist.
 The layout figures come from the whole sign-off runs and the project's own reports on the finished layout.
 
@@ -314,3 +316,73 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - The frame counter runs on in OOF and LOF, so the receiver status and the counts go on once a frame.
      - ``test=receive``: its last pattern phase lasts about 13 frames, with OOF and LOF raised while lock and
        counts carry on
+   * - B1
+     - With the pattern written into ``rtl/``, 1.0 synthesizes 51,534 cells instead of 50,044, the covering abstract
+       changes 1.0's views, and the 1.1 patch refuses to create files that already exist, so the 1.1 ECO stops.
+     - Serious
+     - ``rtl/`` and the 1.0 stage scripts stay as released. 1.2 is synthesized from the patched copy into its own
+       folder, and its stages run from a folder of links in which ``flow/settings.tcl`` is the settings file of 1.2,
+       with hooks that only that file names.
+     - ``make signoff`` from a clean checkout, which rebuilds 1.0, 1.1 and 1.2, holds the 1.0 and 1.1 views to the
+       committed ones and their GDS to the released SHA-256 (``make released-gds``)
+   * - B2
+     - Spare flops with the clock tied low stop the stitch, fail CI's unclocked-register check, the floorplan check,
+       the capture timing's ``scan_en`` reach and the instance count, and a dont_touch flop stops the tree builder.
+     - Serious
+     - Spares are added by the stitch stage's hook after the chains are stitched, the flops are set dont_touch only
+       once the trees are built, and the four checks pass over ``spare_<n>_flop<i>`` by name, each with its reason.
+     - The 1.2 flow with 348 spare flops, its CI checks, floorplan check, capture timing and instance count; ``make
+       r12-exclusion-test``, in which all four refuse a register tied as a spare flop but named otherwise
+   * - B3
+     - A cluster holds 15 cells and about 250 um2, not 16 and 270, and the outline stays the chip's slot.
+     - Minor
+     - The plan derives the cluster and the utilisation on the frozen outline. A cluster needs two tie cells of each
+       kind for its 32 inputs at Liberty's fanout of eight, so it holds 17 cells and 249.8 um2.
+     - Utilisation at the floorplan, placed and routed, in the README from run 14
+   * - B4
+     - A grid of 27 by 5 clusters over the logic band leaves cells in the centre gaps and the ends beyond the macro
+       rows more than 175 um from a cluster.
+     - Minor
+     - A staggered grid covers the band, and clusters are added in the gaps and ends until every sample of their
+       area lies within reach.
+     - ``release_1_2/spare_reach.py`` in ``make r12-checks``, which fails beyond 150 um
+   * - B5
+     - One leaf buffer a region cannot serve about 14,550 ``scan_en`` pins at a fanout of eight.
+     - Minor
+     - A tree of 1,819 leaves in four levels below a trunk of nine buffers, kept from later repair.
+     - ``release_1_2/base_report.tcl`` (fanout and depth) and the capture timing with a 4 ns ceiling at slow
+   * - B6
+     - ``A_DOUT`` is open, and only ``B_DOUT`` carries data out.
+     - Minor
+     - The rule names ``B_DOUT``, and each pin's capture path is placed beside it.
+     - ``release_1_2/base_report.tcl``, which fails a ``B_DOUT`` over 32 fF at slow or with more than one load
+   * - B7
+     - A covering abstract keeps chip fill out of the block, which has none of its own.
+     - Minor
+     - The block fills Metal1 to Metal5 and TopMetal1 in its GDS.
+     - Sign-off's drc with ``decks.density = true`` on the filled GDS
+   * - B8
+     - The 1.0 notes say that the abstract obstructs the whole core, which it does not, and the 1.1 notes that port
+       nets changed their antenna figures, though all 538 pin sections are equal.
+     - Minor
+     - Both statements are corrected in the integration notes, which also tell the chip to move any wire placed in
+       those gaps.
+     - ``make r12-abstract-test``, in which the abstract check refuses the 1.0 abstract
+   * - B9
+     - The 40 s testbench time is not a 1.0 target that holds: 1.1's testbench took 55.6 s alone on the host of
+       run 13.
+     - Minor
+     - It stays a listed miss with each run's figure, and no check is shortened.
+     - Sign-off's bench check in each run, whose time is recorded
+   * - B10
+     - The plan kept a spare cycle in the TX read latency, but the plan and its assertion use all four cycles.
+     - Minor
+     - The project's plan makes no such claim: the capture flops drive the gearbox directly, and the latency is
+       four cycles from the request.
+     - ``make tx-read-latency`` and ``make test-pattern-latency``, which 1.2 shares with 1.1 since its RTL is the
+       patched copy
+   * - B11
+     - The plan gave about 74 um at each end of a macro row, and the floorplan document 269.7 um.
+     - Minor
+     - The plan now gives 269.7 um, which the spare grid uses.
+     - The floorplan check, which holds the macro places to the settings

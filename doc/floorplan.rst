@@ -34,9 +34,10 @@ Die                                             4,006.08 x 1,013.04 um
 =============================================  ================
 
 The width is twice the square root of the area, which gives the 4:1 strip. Width and height are
-rounded to whole sites (0.48 um) and rows (3.78 um). When the flop count or cell area of the
-netlist changes by more than about 2%, you must recompute the outline and update ``core_rows``
-and ``core_sites``.
+rounded to whole sites (0.48 um) and rows (3.78 um). Before RTL freeze, when the flop count or
+cell area of the netlist changes by more than about 2%, you must recompute the outline and update
+``core_rows`` and ``core_sites``. After RTL freeze the outline is the chip's slot and stays, as it
+does for release 1.2.
 
 Macros
 ------
@@ -127,3 +128,30 @@ hclk       2       14 and 15            1,097
 
 The functional constraints time each scan port pair on the clock of its chain, so the chain
 counts in ``flow/settings.tcl`` and the port groups in the constraints must be changed together.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the outline, the macro places and orientations, the ports, the power grid and
+the routing layers of 1.0 (``release_1_2/settings.tcl`` repeats every 1.0 value). It adds the
+following to the floor.
+
+==========================  ==================================================================
+Item                        Place
+==========================  ==================================================================
+Capture registers           The hold multiplexer, inverter and flop behind each ``B_DOUT`` pin,
+                            in the first rows past the 30 um halo, straight below (TX) or above
+                            (RX) the pin, so that each read data wire is about 40 um long
+``scan_en`` trunk           Nine ``sg13g2_buf_16`` along the middle of the band (y = 506.5 um),
+                            400 um apart from x = 207.7 um, fed from the west-edge pin
+``scan_en`` levels          Each buffer at the centre of the pins or buffers it drives
+Spare clusters, band        7 rows 108 um apart from 8 um past the south halo to 8 um short of
+                            the north halo, 20 columns 207.9 um apart from 20 um inside the
+                            core's ends, every other row shifted by half a column
+Spare clusters, macro rows  Added in the centre gaps and the 269.7 um ends until every 10 um
+                            sample of their standard-cell area lies within 120 um of a cluster
+                            centre
+==========================  ==================================================================
+
+The spare clusters are placed FIRM before detailed placement. The utilisation on the frozen
+outline rises with the pattern logic and the spares, as the README's table gives for run 14.

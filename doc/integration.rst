@@ -238,10 +238,17 @@ block meets with margin, not a bar that its sign-off holds.
 Layers
 ------
 
-The block's signals and its power grid below TopMetal1 use Metal1 to Metal5, and its supply straps use TopMetal1. The
-abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole core, apart from the pins. TopMetal2 is free over the
-whole block for your grid and your routing. The signal pins sit on Metal4 at the north and south edges and on Metal3
-at the west edge.
+The block's signals and its power grid below TopMetal1 use Metal1 to Metal5, and its supply straps use TopMetal1.
+TopMetal2 is free over the whole block for your grid and your routing. The signal pins sit on Metal4 at the north and
+south edges and on Metal3 at the west edge.
+
+The 1.0 and 1.1 abstracts do not obstruct the whole core. Their obstructions are the block's own shapes, merged, so
+they leave the core free in many small pieces: 0.49 mm2 on Metal2, 0.50 mm2 on Metal3, 0.75 mm2 on Metal4 and
+0.78 mm2 on Metal5 in the 1.0 abstract, as ``release_1_2/abstract_check.py`` measures it. These pieces are not free
+for your wires, because the block's layout is dense around them. Route only TopMetal2 over the block, and keep any
+chip wire out of Metal1 to TopMetal1 inside the outline. The same obstructions also overlap the ends of 531 of the
+536 signal pin shapes (by 0.2 to 0.4 um at the edge end) and every TopMetal1 supply shape, so reach each signal pin
+from outside the edge on its own layer and each supply strap from TopMetal2 above.
 
 Test
 ----
@@ -407,9 +414,9 @@ Release 1.1: line test pattern
 Release 1.1 adds the PRBS31 line test pattern of the Galibier-WIS interface, Line test pattern, for the bring-up of
 your line serializer. It was made as an ECO on the signed-off 1.0 layout, which no cell of 1.0 left or moved. The
 ports, the pin shapes and the pin table are those of 1.0. The abstract (LEF) is not: the ECO's new wires run over
-areas of Metal2 to Metal5 that the 1.0 abstract left free, so its obstructions grow there, and the router routed
-a few port nets again, which changes their antenna figures (see Abstract below). Take the 1.1 abstract into the
-chip's floorplan and check that no chip wire crosses the new obstructions. The timing models, the netlist, the GDS
+areas of Metal2 to Metal5 that the 1.0 abstract left free, so its obstructions grow there. All 538 pin sections of
+the two abstracts are equal, antenna figures included. Take the 1.1 abstract into the chip's floorplan and check
+that no chip wire crosses the new obstructions. The timing models, the netlist, the GDS
 and the scan chains differ too, and the 1.1 views in ``views/test_pattern`` replace those of 1.0.
 
 Registers

@@ -394,7 +394,7 @@ TX FIFO macros         Row along the north core edge, in R0 so that their pins f
                        west and two east of a centre gap of about 600 um.
 RX FIFO macros         The same row along the south core edge, in MX so that their pins face north.
 Spacing                20 um between the macros of a pair, 30 um keep-out on the pin side. A pair is 1,425.7 um
-                       wide, so about 74 um remain at each end of a row.
+                       wide, so (3,990.72 − 2 x 1,425.7 − 600) / 2 = 269.7 um remain at each end of a row.
 Logic band             997.92 − 2 x (136.97 + 30) = 664 um between the keep-outs.
 TX logic               Northern half of the band, near the TX FIFO pins. PCS gearbox and PCS port registers at
                        the north centre.
@@ -857,3 +857,139 @@ A count reaches the registers only with the next receiver status, so a check tha
 frames (about 0.36 s of simulation each). The 1.0 runs took 36.0 to 39.1 s in this project's runs and 43 s in
 another rebuild of 1.0, against the 40 s that sign-off allows. The new checks need about a dozen such waits, so the
 runs are expected to end over 40 s. The miss is then listed with its measured figure, and no check is shortened.
+
+Next base layout (release 1.2)
+------------------------------
+
+Release 1.2 is the base layout for the chip's next tape-out. Its function is that of release 1.1, the 1.0 RTL with the
+line test pattern, and nothing else in the function changes. It is laid out whole by the 1.0 flow, on the 1.0 outline
+and pins, with spare cells, a ``scan_en`` tree, capture registers beside the macros, a covering abstract and metal
+fill, so that the chip can take later changes by metal alone and go to tape-out.
+
+Builds
+~~~~~~
+
+``rtl/`` and the 1.0 stage scripts stay as released, so 1.0 and 1.1 still rebuild byte for byte. Release 1.2 is
+synthesized from the patched RTL copy that 1.1 already builds (``build/galibier_wis_test_pattern/src``) into its own
+folder, ``build/galibier_wis_1_2``. Its stages run from ``build/galibier_wis_1_2/run``, a folder of links in which
+``flow/settings.tcl`` is ``release_1_2/settings.tcl``, so the 1.0 stage scripts read the settings of 1.2 in place
+of their own. Those settings keep every 1.0 value and add hooks, which run on a stage's database just before it is
+saved.
+
+=================  ======================================  =========================================================
+Stage              Hook                                    Work
+=================  ======================================  =========================================================
+Global placement   ``release_1_2/capture_registers.tcl``   Places each B_DOUT pin's capture path beside its pin
+Scan stitch        ``release_1_2/scan_enable_tree.tcl``    Builds the ``scan_en`` tree and keeps repair off it
+Scan stitch        ``release_1_2/spares.tcl``              Adds the spare clusters, after the chains are stitched
+Clock trees        ``release_1_2/spares_hold.tcl``         Sets the spare flops dont_touch once the trees stand
+=================  ======================================  =========================================================
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds the cells below, 17 in all and 249.8 um2. The plan's first mix had one tie cell of each kind, but a
+cluster has 32 inputs to tie and Liberty allows a tie cell eight loads, so each cluster has two of each. The flops'
+clock, data, scan data and scan enable pins are tied low and their resets high. Every other input is tied, and every
+output is open. No spare is on a chain or on ``scan_en``.
+
+=====================  =====  ========================  ==========
+Cell                   Count  Names                     Width (um)
+=====================  =====  ========================  ==========
+``sg13g2_sdfrbpq_1``   2      ``spare_<n>_flop<i>``     16.80
+``sg13g2_nand2_1``     2      ``spare_<n>_nand<i>``     1.92
+``sg13g2_nor2_1``      2      ``spare_<n>_nor<i>``      1.92
+``sg13g2_inv_2``       2      ``spare_<n>_inv<i>``      1.92
+``sg13g2_buf_4``       1      ``spare_<n>_buf0``        3.84
+``sg13g2_a21oi_1``     1      ``spare_<n>_aoi0``        2.40
+``sg13g2_o21ai_1``     1      ``spare_<n>_oai0``        2.40
+``sg13g2_mux2_1``      1      ``spare_<n>_mux0``        4.80
+``sg13g2_xor2_1``      1      ``spare_<n>_xor0``        3.84
+``sg13g2_tielo``       2      ``spare_<n>_tielo<i>``    1.92
+``sg13g2_tiehi``       2      ``spare_<n>_tiehi<i>``    1.92
+=====================  =====  ========================  ==========
+
+A cluster stands in two rows, the flops in the lower one, about 34 x 7.6 um. Its cells are placed FIRM on their rows
+before detailed placement, so that legalisation moves the logic around them and each cluster stays where the grid
+put it. Every spare but the flops is dont_touch from the start, and the flops become dont_touch once the clock trees
+are built, because the tree builder stops on a flop that it may not touch.
+
+Every standard cell must lie within 150 um (Manhattan) of a whole cluster, that is of the cluster's farthest cell. A
+cell of a cluster lies at most about 21 um from the cluster's centre. The logic band between the macro rows' halos is
+664 um high, so its grid has 7 rows 108 um apart and 20 columns 207.9 um apart, every other row shifted by half a
+column. Every point of the band then lies within 108 um of a grid point, and within about 130 um of the farthest cell
+of a cluster. The centre gaps (600 um wide) and the ends beyond the macro rows (269.7 um) reach 167 um into the macro
+rows, beyond that grid. There the standard-cell area is sampled every 10 um, and clusters are added, each at the
+legal place that reaches the most samples still beyond 120 um of a cluster, until none is left.
+
+=======================================  ==============  =============================
+Figure (run 14)                           Value           Plan
+=======================================  ==============  =============================
+Clusters on the band's grid               137
+Clusters in the centre gaps and ends      37
+Clusters in all                           174             135 to 150
+Spare cells                               2,958           2,000 to 2,300
+Spare area                                46,093 um2      34,000 to 38,000 um2
+Largest distance to a whole cluster       see below       at most 150 um
+=======================================  ==============  =============================
+
+The grid in the macro rows is placed greedily, and it takes 37 clusters where about 20 might do. Together with the
+second pair of tie cells this puts the spares about a quarter over the plan's estimate.
+
+``scan_en`` tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches 14,539 scan flops and 13 clock gates. The tree is built after the stitch from the leaves up: the
+pins are split in halves along the wider side of their spread until each group holds at most eight, and each group
+gets a buffer at its centre. The same is done for the buffers of each level until at most ten remain. From the
+west-edge pin a trunk of ``sg13g2_buf_16`` runs along the middle of the strip, one buffer every 400 um, and each
+trunk buffer feeds the top buffers nearest to it and the next trunk buffer. Every net of the tree and every buffer
+is dont_touch, because later repair otherwise strings inverter pairs along it.
+
+=====================  ======================  ===========
+Level                  Cell                    Buffers
+=====================  ======================  ===========
+Trunk                  ``sg13g2_buf_16``       9
+Level 3                ``sg13g2_buf_8``        4
+Level 2                ``sg13g2_buf_4``        29
+Level 1                ``sg13g2_buf_4``        228
+Leaves                 ``sg13g2_buf_2``        1,819
+=====================  ======================  ===========
+
+Each pin is 6 to 13 buffers from the port, 4 levels below the trunk. The capture timing times ``scan_en`` as in 1.0
+and, for 1.2, fails when its latest arrival at slow is more than 4 ns after the port.
+
+Macro outputs
+~~~~~~~~~~~~~
+
+Only ``B_DOUT`` carries data out of a macro, and each of its 256 pins drives one cell, the hold multiplexer of its
+capture register. After global placement the multiplexer, the inverter behind it and the capture flop are placed in
+the first rows past the pin-side halo, straight below (TX) or above (RX) the pin, and detailed placement legalises
+them there. The wire to each pin is then about 40 um. No ``B_DOUT`` may carry more than 32 fF at slow, half of the
+macro's 64 fF. In 1.0 the worst carried 62.56 fF.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule is that of 1.0, derived again from the placed timing of 1.2 by ``release_1_2/schedule_window.tcl``. At
+each corner it takes the worst slack at zero offset of each macro group's inputs, and of its read data, with ideal
+clocks and the placement skew estimate. A macro clock ``d`` earlier than the domain mean gives input hold and read
+data setup ``d`` more, and costs input setup and read data hold as much.
+
+===============  ======  ============  ============  ============  ============  =======================
+Group            Corner  Input setup   Input hold    Read setup    Read hold     Offsets with no repair
+===============  ======  ============  ============  ============  ============  =======================
+TX FIFO read     slow    +5.093        −0.434        +0.831        +4.996        −4.996 to −0.434
+TX FIFO write    slow    +10.081       −0.625                                    −10.081 to −0.625
+RX FIFO write    slow    +5.097        −0.701                                    −5.097 to −0.701
+RX FIFO read     slow    +10.798       −0.484        +5.998        +5.157        −5.157 to −0.484
+TX FIFO read     fast    +6.013        −0.252        +4.565        +1.735        −1.735 to −0.252
+TX FIFO write    fast    +11.231       −0.316                                    −11.231 to −0.316
+RX FIFO write    fast    +5.915        −0.345                                    −5.915 to −0.345
+RX FIFO read     fast    +11.548       −0.279        +9.877        +1.798        −1.798 to −0.279
+===============  ======  ============  ============  ============  ============  =======================
+
+With the tolerance of ±0.15 ns, an offset of −0.9 ns at slow keeps every group inside its window, and −0.45 ns at
+fast does so but for the two write groups at the late end, whose input hold hold repair then mends, as in 1.0. The
+TX read data still needs about 0.8 ns of the offset at slow, so the schedule stays at −0.9 / −0.45 ns for the macros
+and 0 / 0 ns for the loops.

@@ -287,6 +287,47 @@ each word and the crossing between the two domains are left to the testbench.
 carry that does not reach the upper bits of the sum. Each must fail, and each failed with the property that names
 the fault. Both targets run in continuous integration.
 
+Release 1.2 checks
+------------------
+
+``make r12-checks`` runs the same scripts on the base layout of release 1.2 in ``build/galibier_wis_1_2``: the
+floorplan check, the clock report and hold-cell area, the capture and ``scan_en`` timing with a ceiling of 4 ns on
+``scan_en``'s latest arrival (``SCAN_ENABLE_LIMIT``), the schedule margin, the loop paths, the instance count, the
+view check, the scan shift and four-state simulations and the equivalence proof of the finished netlist. The TX FIFO
+read latency of its RTL is that of ``make test-pattern-latency``, since 1.2 is built from the same patched copy.
+``make r12-base-checks`` adds the targets of the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - ``release_1_2/schedule_window.tcl``
+     - Each macro group's worst input and read data slack at zero offset on the placed layout, with ideal clocks, one
+       corner a session, and that the planned offset with its 0.15 ns tolerance fits the window they leave. Input
+       hold alone may fall outside, since hold repair mends it
+   * - ``release_1_2/base_report.tcl``
+     - The load on each of the 256 ``B_DOUT`` pins at slow, extracted and scaled 12% up as the timing views are, at
+       most 32 fF and one load besides antenna diodes; and the ``scan_en`` tree walked from its port, with every
+       pin's depth in buffers, no inverter and no net over eight loads
+   * - ``release_1_2/spare_reach.py``
+     - The largest Manhattan distance from a standard cell to the farthest cell of its nearest spare cluster, at
+       most 150 um, every cluster whole, and the table of spare cells that goes with the views
+   * - ``release_1_2/abstract_check.py``
+     - The obstructed share of the core on Metal1 to Metal5 and TopMetal1, exactly, outside the area that each pin
+       needs for access, and every pin's access: a signal pin from the edge on its own layer, a supply pin from
+       TopMetal2 above
+
+``make r12-exclusion-test`` adds ``unclocked_register``, a scan flop tied as a spare flop is but not named as one, to
+copies of the placed and finished layouts (``release_1_2/exclusion_fault.tcl``). The unclocked-register check of
+the constraints, the floorplan check's chains, the instance count and the capture timing's ``scan_en`` reach must
+each refuse it, so that each exclusion by name is seen to pass over only the spares. ``make r12-abstract-test``
+runs the abstract check on the 1.0 abstract and on the 1.2 abstract with one obstruction added 0.2 um from the pin
+``line_rx_data[0]``, and both must fail. ``make released-gds`` holds the rebuilt 1.0 and 1.1 GDS to the SHA-256 of
+the released ones in ``runs/released_gds.sha256``, and ``make released-gds-test`` shows it refusing a copy with one
+byte more. All three self-tests are in ``make selftests``.
+
 Not covered
 -----------
 

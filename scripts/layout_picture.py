@@ -227,6 +227,21 @@ for key, _, _ in UNITS:
 for name in sorted(standard):
     top.shapes(layer(unit[name])).insert(standard[name])
 
+# Spare clusters, where the layout has them, as boxes drawn larger than the cells so that each shows
+spare_clusters = defaultdict(list)
+for name in standard:
+    match = re.match(r"spare_(\d+)_", name.replace("\\", ""))
+    if match:
+        spare_clusters[int(match.group(1))].append(standard[name])
+if spare_clusters:
+    UNITS.append(("spare", "spare clusters", 0xFF00C8))
+    for cluster in sorted(spare_clusters):
+        bounds = pya.DBox()
+        for box in spare_clusters[cluster]:
+            bounds += box
+        top.shapes(layer("spare")).insert(bounds.enlarged(pya.DVector(12.0, 12.0)))
+    print(f"picture: {len(spare_clusters)} spare clusters", flush=True)
+
 # Macros, each labelled with its FIFO
 for name, box in macros:
     top.shapes(layer("macro")).insert(box)
