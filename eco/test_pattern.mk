@@ -114,10 +114,9 @@ test-pattern-saturation: $(TP_SRC)/.patched
 test-pattern-saturation-test: $(TP_SRC)/.patched
 	@eco/formal/fault_test.sh eco/formal/faults.tsv $(TP_SRC)/rtl $(TP_FORMAL)
 
-# Testbench, coverage and mutants of the patched design, and the saturation proofs
+# The saturation proofs of the patched design. Its testbench, coverage and mutants run in ci-function, on the same RTL
+# as release 1.2.
 ci-test-pattern: test-pattern-source
 	$(MAKE) --no-print-directory test-pattern-saturation test-pattern-saturation-test
-	signoff run signoff/galibier_wis_test_pattern.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci-test-pattern -j $(SIGNOFF_JOBS)
 include eco/layout.mk
 include release_1_2/layout.mk
