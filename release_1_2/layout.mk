@@ -39,7 +39,7 @@ r12-route: r12-run test-pattern-source
 r12-eco: r12-run test-pattern-source
 	$(R12_MAKE) eco
 
-# Metal fill of the finished layout, in the GDS alone
+# Metal and Activ fill of the finished layout, in the GDS alone
 R12_REL := build/galibier_wis_1_2
 $(R12_BUILD)/filled.gds: $(R12_BUILD)/eco.gds release_1_2/metal_fill.py
 	@echo "fill: $<"
