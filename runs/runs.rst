@@ -136,6 +136,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0
      - 1.0: 70,160; 1.1: 71,975
      - 1.1: 1,470,992 um2 of cells (56.3%)
+   * - 14
+     - Release 1.2 base layout in the working build: capture registers, ``scan_en`` tree, spares, loop scan delays,
+       metal fill; sign-off run stopped after drc
+     - 1.2 at the ECO stage: +1.852 ns worst (func, slow)
+     - 0.0
+     - +0.092 ns (fast)
+     - 0
+     - 0, density: AFil.g 34.19%, TM2.c 0%
+     - 1.2: 73,881 beside fill (2,958 spares)
+     - 1.2: 2,285,382 um2 with macros (57.4% routed)
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
