@@ -459,6 +459,37 @@ Chain    Clock      1.0 flops     1.1 flops
 Others   all        860 to 1,097  unchanged
 =======  =========  ============  ============
 
+Release 1.2: next base layout
+-----------------------------
+
+Release 1.2 is the base layout for the chip's next tape-out. Its function is that of release 1.1, and it keeps the
+1.0 outline, ports, pin shapes, pin order, macro places, power grid and clock plan, so ``views/pins.csv`` holds for
+it too. Everything else is new, and the 1.2 views in ``views/release_1_2`` replace those of 1.0 and 1.1: the
+abstract, the six timing models, the netlist, the GDS, the scan chains and the skew schedule.
+
+The 1.2 abstract obstructs the whole block on Metal1 to Metal5 and TopMetal1, cut only where a pin is reached: each
+signal pin from outside the edge on its own layer, and each TopMetal1 supply strap from TopMetal2 above, with the
+layer's spacing around both. Route only TopMetal2 over the block. Any chip wire that you placed in the gaps of the
+1.0 or 1.1 abstract must move to TopMetal2. The block fills its own Metal1 to Metal5, TopMetal1 and Activ in its GDS,
+so keep chip fill out of those layers over the block, and fill TopMetal2 over it with the rest of the chip: the
+kit's TopMetal2 density rule (25%) can only be met at the chip.
+
+============================  ===========================================================================
+Item                          Release 1.2
+============================  ===========================================================================
+Scan chains                   16 chains, one clock domain each; lengths in the chain report of the build
+Spare cells                   174 clusters of 17 cells, listed with their places in ``spares.csv``
+``scan_en``                   A buffer tree of four levels below a trunk along the strip, 2.5 ns at slow
+Read data capture             Each ``B_DOUT`` drives one multiplexer beside its macro, at most 12.3 fF
+Fill                          Metal1 to Metal5, TopMetal1 and Activ, in the GDS only
+============================  ===========================================================================
+
+A spare cluster holds two scan flops, two each of NAND2, NOR2 and inverters, a buffer, an AOI21, an OAI21, a MUX2
+and an XOR2, with two low and two high tie cells of its own. Every spare input is tied through those cells and
+every output is open. The spare flops are on no chain and off ``scan_en``. A later metal-only change keeps every
+cell and fill cell in place and changes only Metal1 to Metal5 and their vias, takes out the metal fill where it
+routes and fills again.
+
 What is not covered
 -------------------
 
@@ -474,8 +505,8 @@ The following are left to you or were not checked at block level.
 * The kit's extra DRC rules ran once on each finished GDS, outside the sign-off run, with the main rules. All 862
   rules passed with no marker on the 1.0 GDS (run 10 record) and on the 1.1 GDS (run 13 record). The macros were
   black boxes there too.
-* Metal density. The block carries filler cells but no metal fill, and the kit's density rules were not run on it.
-  Fill the block's area with the rest of the chip.
+* Metal density of 1.0 and 1.1. Those blocks carry filler cells but no metal fill, and the kit's density rules were
+  not run on them. Fill their area with the rest of the chip. Release 1.2 fills its own layers.
 * The macros are black boxes in the block's DRC and LVS. Only their pins, their spacing to the block's metal and
   shorts to their metal are checked.
 * The IR-drop figure holds only for the feed points described under Supply, and the power figure behind it leaves
