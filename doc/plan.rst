@@ -923,14 +923,14 @@ rows, beyond that grid. There the standard-cell area is sampled every 10 um, and
 legal place that reaches the most samples still beyond 120 um of a cluster, until none is left.
 
 =======================================  ==============  =============================
-Figure (run 14)                           Value           Plan
+Figure (runs 14 and 15)                   Value           Plan
 =======================================  ==============  =============================
 Clusters on the band's grid               137
 Clusters in the centre gaps and ends      37
 Clusters in all                           174             135 to 150
 Spare cells                               2,958           2,000 to 2,300
 Spare area                                46,093 um2      34,000 to 38,000 um2
-Largest distance to a whole cluster       see below       at most 150 um
+Largest distance to a whole cluster       138.8 um        at most 150 um
 =======================================  ==============  =============================
 
 The grid in the macro rows is placed greedily, and it takes 37 clusters where about 20 might do. Together with the

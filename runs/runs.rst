@@ -145,7 +145,17 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0
      - 0, density: AFil.g 34.19%, TM2.c 0%
      - 1.2: 73,881 beside fill (2,958 spares)
-     - 1.2: 2,285,382 um2 with macros (57.4% routed)
+     - 1.2: 2,285,382 um2 with macros (57.4% routed, by the router)
+   * - 15
+     - Releases 1.0, 1.1 and 1.2 rebuilt side by side by ``make signoff`` on a clean clone of 9ccf268, whole sign-off
+       runs; 1.0 and 1.1 GDS equal to the released ones
+     - 1.0: 1.854; 1.1: 0.550; 1.2: +1.901 ns worst (func, slow)
+     - 0.0
+     - 1.2: +0.081 ns (func, fast)
+     - 0
+     - 0; 1.2 density: TM2.c open (tool row)
+     - 1.2: 73,926
+     - 1.2: 1,517,795 um2 of cells (57.5%)
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

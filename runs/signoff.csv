@@ -16,6 +16,23 @@ galibier_wis,setup_slack_ns,1.85427
 galibier_wis,synth_cells,55492
 galibier_wis,timed_endpoints,72473
 galibier_wis,wire_length_um,4.84455e+06
+galibier_wis_1_2,bench_rx_line_mbps,9953.28
+galibier_wis_1_2,bench_rx_payload_mbps,9584.64
+galibier_wis_1_2,bench_tx_line_mbps,9953.28
+galibier_wis_1_2,bench_tx_payload_mbps,9584.64
+galibier_wis_1_2,cell_area_um2,1.51779e+06
+galibier_wis_1_2,core_area_um2,3.98242e+06
+galibier_wis_1_2,die_area_um2,4.05832e+06
+galibier_wis_1_2,excepted_endpoints,1012
+galibier_wis_1_2,exceptions,14
+galibier_wis_1_2,hold_slack_ns,0.081006
+galibier_wis_1_2,max_delays_ns,7.233
+galibier_wis_1_2,period_ns,7.233
+galibier_wis_1_2,power_mw,110.593
+galibier_wis_1_2,setup_slack_ns,1.90088
+galibier_wis_1_2,synth_cells,57024
+galibier_wis_1_2,timed_endpoints,73579
+galibier_wis_1_2,wire_length_um,4.93246e+06
 galibier_wis_test_pattern,bench_rx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_rx_payload_mbps,9584.64
 galibier_wis_test_pattern,bench_tx_line_mbps,9953.28
