@@ -80,4 +80,10 @@ Not checked and weaknesses
 * Sign-off's rtl check of 1.2 rests 2 of 46,263 compare points on random cycles, as for 1.1; the project's
   equivalence proof of the 1.2 netlist is complete.
 * The fill is in the GDS only, so the extracted parasitics do not see it.
-* ``make selftests`` ran on the same clone after this run; its result is in the README.
+
+``make selftests`` ran on the same clone after this run and passed (exit 0), each of its 19 self-tests refusing its
+bad input, the three new ones among them::
+
+    released-gds-test: PASS, the changed GDS was refused
+    r12-exclusion-test: PASS, every exclusion refused a register outside the spares
+    r12-abstract-test: PASS, the 1.0 abstract and the blocked pin were refused
