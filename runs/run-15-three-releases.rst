@@ -87,3 +87,8 @@ bad input, the three new ones among them::
     released-gds-test: PASS, the changed GDS was refused
     r12-exclusion-test: PASS, every exclusion refused a register outside the spares
     r12-abstract-test: PASS, the 1.0 abstract and the blocked pin were refused
+
+A dry run of ``.ci/run`` on a clean clone of 8388ace, with an empty HOME, passed (exit 0) in 16 min 47 s, while the
+self-tests above ran beside it for its first minutes. CI now runs the testbench, coverage and mutants once, on the
+1.2 configuration, with the 1.2 flow through detailed placement, its checks, the equivalence proof, the early
+sign-off run and the saturation proofs.
