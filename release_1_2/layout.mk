@@ -114,9 +114,15 @@ r12-exclusion-test: r12-run
 	@echo "r12-exclusion-test: scan_en check of the capture timing refused $(R12_FAULT)"
 	@echo "r12-exclusion-test: PASS, every exclusion refused a register outside the spares"
 
-# The whole sign-off run of 1.2
+# The whole sign-off run of 1.2, then the kit's density rules on the same filled GDS in a run of their own, in which
+# only TopMetal2's rules, the chip's layer, may stand open (signoff/pending)
 r12-signoff: r12-checks
 	signoff run signoff/galibier_wis_1_2.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) r12-density
+
+.PHONY: r12-density
+r12-density:
+	signoff run signoff/galibier_wis_1_2.density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/density_1_2
 
 # The abstract check must refuse the 1.0 abstract, which leaves room inside the core, and a covering abstract with
 # one more obstruction beside the pin line_rx_data[0] on Metal4

@@ -44,12 +44,14 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# The kit's extra DRC rules take about an hour at this size, and a release of over 10,000 cells leaves them out too.
-# They run on the 1.2 layout from signoff/galibier_wis_1_2.extra_drc.toml. The block fills its own metal layers,
-# so the kit's density rules run on the filled GDS.
+# The kit's extra DRC rules take hours at this size, and a release of over 10,000 cells leaves them out too.
+# They run once on the 1.2 layout from signoff/galibier_wis_1_2.extra_drc.toml.
+# The kit's density rules are left out, as in the 1.0 and 1.1 configurations: they judge every metal of a finished
+# chip, TopMetal2 included, and TopMetal2 is the chip's layer, which the chip routes and fills over the block. The
+# block fills its own layers (Metal1 to Metal5, TopMetal1, Activ), and the density rules run on the same filled GDS
+# from signoff/galibier_wis_1_2.density.toml, where only TopMetal2's rules may stand open.
 [decks]
 extra_rules = false
-density = true
 
 # Hand-off views of the 1.2 layout. The pin table must equal that of 1.0. The abstract covers the whole block on
 # every layer that it owns, cut only for pin access.
