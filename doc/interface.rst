@@ -296,7 +296,8 @@ registers.
      - ``TX_C2``
      - RW
      - 0000_001Ah
-     - Bits 7 to 0: C2 sent
+     - Bits 7 to 0: C2 sent. Bit 8: B1 error insertion (release 1.3; see `B1 error insertion and the equipped
+       label`_). Bits 31 to 9 read 0.
    * - 014h
      - ``RX_C2_EXPECTED``
      - RW
@@ -450,7 +451,7 @@ lost.
      - Pointer in LOP
    * - 6
      - PLM_P
-     - Accepted C2 differs from ``RX_C2_EXPECTED``
+     - Accepted C2 differs from ``RX_C2_EXPECTED`` (from release 1.3, an accepted 01h never raises it)
    * - 7
      - TIM_L
      - Accepted J0 message differs from ``RX_J0_EXPECTED``
@@ -613,6 +614,86 @@ Resets
    * - ``hresetn``
      - The three registers clear, so both enables fall, the frame returns on ``line_tx_data`` and the checker stops.
        A write in the first hclk cycle after the release is taken, as for every other register.
+
+B1 error insertion and the equipped label
+-----------------------------------------
+
+Release 1.3 makes two changes that the chip team requested for the bring-up of its line cards: the transmitter can
+insert one B1 error in every frame, so that the far end's B1 counting and its error alarms can be tried on a live
+link, and an accepted label of 01h no longer raises PLM_P. Releases 1.0, 1.1 and 1.2 read bit 8 of ``TX_C2`` as 0,
+ignore a write to it and judge every accepted label against ``RX_C2_EXPECTED``. Nothing else changes.
+
+B1 error insertion
+~~~~~~~~~~~~~~~~~~
+
+Bit 8 of ``TX_C2`` (010h) is a read-write bit, 0 after ``hresetn``, which reads back what was last written. A write to
+``TX_C2`` sets bits 7 to 0 and bit 8 together, and a read returns both.
+
+While the transmitter's copy of the bit is 1, the transmitter inverts bit 0 of the B1 byte (row 1, column 0) of every
+frame that it sends, with bit 0 the least significant bit of the byte (sent last). The inversion is applied to the
+byte as it leaves on ``line_tx_data``, after scrambling, and the B1 of the next frame is computed over the byte as
+sent, inverted bit included. A receiver that follows the parity rules above therefore finds exactly one B1 error in
+each frame whose B1 byte was inverted, and none in the next frame's B1 from that cause: its count rises by one a
+frame, at the frame whose B1 byte carries the inversion, and B2 and B3, which are computed before scrambling and do
+not cover the B1 byte, count nothing from it. While the bit is 0, B1 is sent as before.
+
+The bit reaches the transmitter with the C2 byte in the same transfer of the transmit configuration: it is held at
+hclk, taken by the transmitter at its next frame start, and taken again at once after a ``tx_rst_n`` release, before
+the first B1 byte. A write of bit 8 therefore takes effect from the first or the second transmit frame start after
+the write, for the whole of that frame, and never changes a frame in progress. The B1 byte of a frame is either
+inverted or not, as the copy stood at that frame's start.
+
+The line test pattern replaces the whole line word (see `Line test pattern`_), so the insertion has no effect while
+the pattern is sent. Bit 8 keeps its value, and insertion is seen again in the first frame sent after the pattern
+stops.
+
+Equipped, non-specific label
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted C2 of 01h (equipped, non-specific) raises no PLM_P, whatever ``RX_C2_EXPECTED`` holds. Every other
+accepted label is compared with ``RX_C2_EXPECTED`` as before: an accepted label that differs from it raises PLM_P, 00h
+included, and one that equals it does not. The label acceptance rule (five consecutive frames with the same value),
+``RX_C2_ACCEPTED``, the defect integration and the sticky and interrupt bits are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Accepted C2
+     - ``RX_C2_EXPECTED``
+     - PLM_P (raw and declared)
+   * - 01h
+     - any, 1Ah and 01h included
+     - Never
+   * - equal to the expected label
+     - other than 01h
+     - Not raised
+   * - 00h, 02h or any other label that differs from the expected
+     - any
+     - Raised, as in release 1.2
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect on bit 8 and on the insertion
+   * - ``hresetn``
+     - The register bit returns to 0, and a read in the first hclk cycle after the release returns 0 in bit 8 with
+       1Ah in bits 7 to 0. A write in that cycle is taken. The transmitter keeps the copy it holds until it takes the
+       reset configuration, as for C2 (see `Transmit configuration`_), and inserts until then.
+   * - ``tx_rst_n``
+     - The transmitter's copy returns to 0. After the release the transmitter takes the current configuration
+       before its first B1 byte, so the first frame after the reset is already inserted if bit 8 is set. The register
+       bit is unchanged.
+   * - ``rx_rst_n``
+     - None on the bit or the insertion. The receiver stops counting while in reset and counts one B1 error a frame
+       again once it is back in frame.
+   * - ``pcs_rst_n``
+     - None.
 
 Resets
 ------
