@@ -126,6 +126,8 @@ include flow/backend.mk
 include flow/views.mk
 include tools/equivalence.mk
 include eco/test_pattern.mk
+include release_1_3/source.mk
+include release_1_3/layout.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
