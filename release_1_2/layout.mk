@@ -118,7 +118,7 @@ r12-exclusion-test: r12-run
 # only TopMetal2's rules, the chip's layer, may stand open (signoff/pending)
 r12-signoff: r12-checks
 	signoff run signoff/galibier_wis_1_2.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) r12-density
+	$(MAKE) r12-density r12-fill-estimate
 
 .PHONY: r12-density
 r12-density:
@@ -140,3 +140,45 @@ r12-abstract-test:
 	    echo "r12-abstract-test: FAIL, the blocked pin passed"; exit 1; fi
 	@grep 'line_rx_data\[0\]' $(R12_BUILD)/checks/abstract_blocked.log
 	@echo "r12-abstract-test: PASS, the 1.0 abstract and the blocked pin were refused"
+
+# Estimate of the fill's effect on timing. The extracted parasitics do not see the fill, which is in the GDS alone, so
+# the kit's extraction rules are scaled layer by layer from the fill's density and clearance, and both modes are timed
+# at both corners against the same extraction with the rules as they are.
+.PHONY: r12-fill-estimate
+R12_ESTIMATE := $(R12_BUILD)/fill_estimate
+KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ESTIMATE_THREADS ?= 2
+
+r12-fill-estimate: r12-run $(R12_BUILD)/filled.gds
+	@mkdir -p $(R12_ESTIMATE)
+	python3 release_1_2/fill_estimate.py $(KIT_RCX_RULES) $(R12_BUILD)/logs/fill.log $(R12_ESTIMATE)/fill.rules \
+	    --table $(R12_ESTIMATE)/factors.csv
+	@for case in base fill; do \
+	    rules=$$(test $$case = base && echo $(KIT_RCX_RULES) || echo $(R12_ESTIMATE)/fill.rules); \
+	    (cd $(R12_RUN) && BUILD=$(R12_BUILD) ESTIMATE_TASK=extract ESTIMATE_CASE=$$case ESTIMATE_RULES=$$rules \
+	        ESTIMATE_DIR=$(R12_ESTIMATE) ESTIMATE_THREADS=$(ESTIMATE_THREADS) $(call layout,release_1_2/fill_estimate.tcl) \
+	        > $(R12_BUILD)/logs/fill_estimate_$$case.log 2>&1 || { tail -5 $(R12_BUILD)/logs/fill_estimate_$$case.log; exit 1; }) & \
+	done; wait
+	@for case in base fill; do test -s $(R12_ESTIMATE)/$$case.slow.spef || { echo "fill estimate: FAIL no parasitics of $$case"; exit 1; }; done
+	@for mode in func shift; do for case in base fill; do for corner in slow fast; do \
+	    (cd $(R12_RUN) && BUILD=$(R12_BUILD) ESTIMATE_TASK=time ESTIMATE_CASE=$$case ESTIMATE_MODE=$$mode \
+	        ESTIMATE_CORNER=$$corner ESTIMATE_DIR=$(R12_ESTIMATE) ESTIMATE_THREADS=$(ESTIMATE_THREADS) \
+	        $(call layout,release_1_2/fill_estimate.tcl) > $(R12_BUILD)/logs/fill_estimate_$$case.$$mode.$$corner.log 2>&1 \
+	        || tail -5 $(R12_BUILD)/logs/fill_estimate_$$case.$$mode.$$corner.log) & \
+	done; done; wait; done
+	python3 release_1_2/fill_summary.py $(R12_ESTIMATE)
+
+# The estimate must refuse a fill log without one layer's density, and a negative slack with fill
+.PHONY: r12-fill-estimate-test
+r12-fill-estimate-test: r12-fill-estimate
+	@mkdir -p $(R12_ESTIMATE)/fault
+	@grep -v '^fill: Metal3 added' $(R12_BUILD)/logs/fill.log > $(R12_ESTIMATE)/fault/fill.log
+	@if python3 release_1_2/fill_estimate.py $(KIT_RCX_RULES) $(R12_ESTIMATE)/fault/fill.log $(R12_ESTIMATE)/fault/fill.rules \
+	    > $(R12_ESTIMATE)/fault/factors.log; then echo "r12-fill-estimate-test: FAIL, a log without Metal3 passed"; exit 1; fi
+	@grep FAIL $(R12_ESTIMATE)/fault/factors.log
+	@cp $(R12_ESTIMATE)/*.csv $(R12_ESTIMATE)/fault/
+	@sed -i 's/,hold,[0-9.]*,/,hold,-0.004,/' $(R12_ESTIMATE)/fault/fill.shift.fast.csv
+	@if python3 release_1_2/fill_summary.py $(R12_ESTIMATE)/fault > $(R12_ESTIMATE)/fault/summary.log; then \
+	    echo "r12-fill-estimate-test: FAIL, a negative hold slack with fill passed"; exit 1; fi
+	@grep FAIL $(R12_ESTIMATE)/fault/summary.log
+	@echo "r12-fill-estimate-test: PASS, both faults were refused"
