@@ -128,6 +128,7 @@ include tools/equivalence.mk
 include eco/test_pattern.mk
 include release_1_3/source.mk
 include release_1_3/layout.mk
+include release_1_3/checks.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8

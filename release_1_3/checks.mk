@@ -1,0 +1,53 @@
+# Release 1.3 checks
+
+R13_CHECKS := $(R13_BUILD)/checks
+R13_BASE_GDS := build/galibier_wis_1_2/filled.gds
+
+# Masks that the ECO may change. The Metal4 fallback adds Metal4 and Via3.
+R13_CHANGED_MASKS ?= Metal1,Via1,Metal2,Via2,Metal3
+R13_FALLBACK_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Metal4,Via3
+
+.PHONY: r13-gds-compare r13-gds-compare-test
+
+# Compare one GDS with the 1.2 GDS into a log: $(call gds_compare,NEW_GDS,LOG,CHANGED_MASKS)
+define gds_compare
+klayout -zz -r release_1_3/gds_compare.py -rd old=$(R13_BASE_GDS) -rd new=$(1) -rd changed=$(3) > $(2) 2>&1
+endef
+
+# Every layer of the 1.3 GDS, fill included, against 1.2's
+r13-gds-compare: $(R13_BUILD)/filled.gds $(R13_BASE_GDS)
+	@mkdir -p $(R13_CHECKS)
+	@echo "r13-gds-compare: $< against $(R13_BASE_GDS), changed masks $(R13_CHANGED_MASKS)"
+	@$(call gds_compare,$<,$(R13_CHECKS)/gds_compare.log,$(R13_CHANGED_MASKS)); status=$$?; \
+	    grep -v ' equal$$' $(R13_CHECKS)/gds_compare.log; exit $$status
+
+# Copies of the 1.2 GDS with one Metal4 wire moved and one Activ fill square shrunk must fail, and the 1.2 GDS
+# against itself must pass. With Metal4 and Via3 among the changed masks the moved wire passes.
+R13_GDS_FAULTS := metal4 activ_fill
+
+$(R13_CHECKS)/fault_%.gds: $(R13_BASE_GDS) tests/cases/gds_fault.py
+	@mkdir -p $(R13_CHECKS)
+	klayout -zz -r tests/cases/gds_fault.py -rd input=$< -rd output=$@ -rd fault=$*
+
+r13-gds-compare-test: $(R13_BASE_GDS) $(foreach fault,$(R13_GDS_FAULTS),$(R13_CHECKS)/fault_$(fault).gds)
+	@echo "r13-gds-compare-test: the 1.2 GDS against itself"
+	@$(call gds_compare,$(R13_BASE_GDS),$(R13_CHECKS)/gds_compare_same.log,$(R13_CHANGED_MASKS)) \
+	    || { tail -5 $(R13_CHECKS)/gds_compare_same.log; echo "r13-gds-compare-test: FAIL, the same GDS was refused"; exit 1; }
+	@tail -2 $(R13_CHECKS)/gds_compare_same.log
+	@echo "r13-gds-compare-test: the moved Metal4 wire"
+	@if $(call gds_compare,$(R13_CHECKS)/fault_metal4.gds,$(R13_CHECKS)/gds_compare_metal4.log,$(R13_CHANGED_MASKS)) \
+	    || ! grep -q '^gds compare: FAIL held layers differ: Metal4.drawing$$' $(R13_CHECKS)/gds_compare_metal4.log; then \
+	    echo "r13-gds-compare-test: FAIL, the moved Metal4 wire was not refused on Metal4 alone"; exit 1; fi
+	@grep -E 'DIFFERS|FAIL' $(R13_CHECKS)/gds_compare_metal4.log
+	@echo "r13-gds-compare-test: the shrunk Activ fill square"
+	@if $(call gds_compare,$(R13_CHECKS)/fault_activ_fill.gds,$(R13_CHECKS)/gds_compare_activ_fill.log,$(R13_CHANGED_MASKS)) \
+	    || ! grep -q '^gds compare: FAIL held layers differ: Activ.filler$$' $(R13_CHECKS)/gds_compare_activ_fill.log; then \
+	    echo "r13-gds-compare-test: FAIL, the shrunk Activ fill square was not refused on Activ fill alone"; exit 1; fi
+	@grep -E 'DIFFERS|FAIL' $(R13_CHECKS)/gds_compare_activ_fill.log
+	@echo "r13-gds-compare-test: the moved Metal4 wire with Metal4 and Via3 changed"
+	@$(call gds_compare,$(R13_CHECKS)/fault_metal4.gds,$(R13_CHECKS)/gds_compare_fallback.log,$(R13_FALLBACK_MASKS)) \
+	    && grep -q '^gds compare: Metal4.drawing 50/0 *changed *added' $(R13_CHECKS)/gds_compare_fallback.log \
+	    || { tail -5 $(R13_CHECKS)/gds_compare_fallback.log; echo "r13-gds-compare-test: FAIL, the fallback masks were not taken"; exit 1; }
+	@grep -E 'Metal4.drawing|PASS' $(R13_CHECKS)/gds_compare_fallback.log
+	@echo "r13-gds-compare-test: PASS, the Metal4 and Activ fill faults were refused and the same GDS passed"
+
