@@ -15,11 +15,23 @@ with_output_to_variable setup_text {
 }
 
 # Pass over the spare flops of release 1.2 by name, whose clock pins are tied low on purpose, and the count of
-# unclocked pins when they are all that it counts
+# unclocked pins when they are all that it counts. A spare that an ECO uses (SPARES_USED) is a functional register,
+# so its clock pin is held to the check like any other.
+source scripts/spares_used.tcl
+set used_spares [spares_used]
+foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        puts "check: FAIL used spare $name is not in the layout"
+        incr failures
+    }
+}
+if {[llength $used_spares]} {
+    puts "check: [llength $used_spares] used spares from $::env(SPARES_USED) are checked as functional cells"
+}
 set spare_clocks 0
 set lines {}
 foreach line [split $setup_text "\n"] {
-    if {[regexp {^\s+spare_[0-9]+_flop[0-9]+/CLK$} $line]} {
+    if {[regexp {^\s+(spare_[0-9]+_flop[0-9]+)/CLK$} $line -> spare] && $spare ni $used_spares} {
         incr spare_clocks
     } else {
         lappend lines $line

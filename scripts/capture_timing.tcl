@@ -58,11 +58,23 @@ unset_case_analysis [get_ports scan_en]
 set scan_misses {}
 
 # Collect the scan enable pins of the scan flops and clock gates
+source scripts/spares_used.tcl
+set used_spares [spares_used]
+foreach name $used_spares {
+    if {[get_cells -quiet $name] eq ""} {
+        lappend scan_misses "used spare $name is not in the layout"
+    }
+}
+if {[llength $used_spares]} {
+    puts "scan enable timing: [llength $used_spares] used spares from $::env(SPARES_USED) are checked as functional cells"
+}
 set expected {}
 foreach {kind pattern} {flop sg13g2_sdf* gate sg13g2_slgcp*} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern" *] {
-        # Spare flops hold SCE on their cluster's tie cell, never on scan_en, so they are passed over by name
-        if {[regexp {^spare_[0-9]+_flop[0-9]+$} [get_full_name $cell]]} {
+        # Spare flops hold SCE on their cluster's tie cell, never on scan_en, so they are passed over by name. A
+        # spare flop that an ECO uses (SPARES_USED) is a functional register and must be reached like any other.
+        set name [get_full_name $cell]
+        if {[regexp {^spare_[0-9]+_flop[0-9]+$} $name] && $name ni $used_spares} {
             continue
         }
         dict set expected [get_full_name [get_pins -of_objects $cell -filter "name == SCE"]] $kind

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from spares_used import spares_used
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM_KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 SITE_WIDTH = 0.48
@@ -228,9 +230,17 @@ def main():
         passed(f"signals on {settings['signal_layers']}, supply up to TopMetal1, nothing on TopMetal2")
 
     # Scan chains, traced from each scan_in to its scan_out
-    # Spare flops are scan flops on no chain by design, with every input tied, so they are passed over by name
+    # Spare flops are scan flops on no chain by design, with every input tied, so they are passed over by name.
+    # A spare flop that an ECO uses (SPARES_USED) is a functional register and must be on a chain of its domain.
+    used = spares_used()
+    if used:
+        missing = sorted(used - set(design["components"]))
+        if missing:
+            fail(f"{len(missing)} used spares are not in the layout, such as {missing[0]}")
+        else:
+            passed(f"{len(used)} used spares from {os.environ['SPARES_USED']} are checked as functional cells")
     scan_flops = {name for name, item in design["components"].items()
-                  if item[0].startswith("sg13g2_sdf") and not re.match(r"spare_\d+_flop\d+$", name)}
+                  if item[0].startswith("sg13g2_sdf") and (name in used or not re.match(r"spare_\d+_flop\d+$", name))}
     plain_flops = [name for name, item in design["components"].items() if item[0].startswith("sg13g2_dfrbp")]
     if plain_flops:
         fail(f"{len(plain_flops)} flops were not swapped to scan flops, such as {plain_flops[0]}")

@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from spares_used import spares_used
+
 # Names that the layout steps give the cells they add
 ADDED = [
     ("Clock tree buffers, feeds and schedule delays",
@@ -17,8 +19,10 @@ ADDED = [
     ("scan_en tree buffers", re.compile(r"^scan_enable_(level\d+|trunk)_\d+$")),
 ]
 
-# Spare clusters are counted apart by name, before the tie cells, since each cluster carries its own
+# Spare clusters are counted apart by name, before the tie cells, since each cluster carries its own. A spare that
+# an ECO uses (SPARES_USED) is logic of the design and is counted as such.
 SPARES = ("Spare cells", re.compile(r"^spare_\d+_[a-z]+\d+$"))
+USED_SPARES = "Logic cells from used spares"
 ORDER = [
     "Logic cells from synthesis",
     "Registers from synthesis",
@@ -87,6 +91,11 @@ def main():
     if not synthesis or not layout:
         print(f"instance count: FAIL, {len(synthesis)} synthesized cells and {len(layout)} layout instances read")
         return 1
+    used = spares_used()
+    missing = sorted(used - set(layout))
+    if missing:
+        print(f"instance count: FAIL, {len(missing)} used spares are not in the layout, such as {missing[0]}")
+        return 1
 
     # Sort every instance but fill
     counts = collections.Counter()
@@ -95,6 +104,8 @@ def main():
     for name, master in layout.items():
         if re.match(r"^sg13g2_(fill|decap)_", master):
             fill += 1
+        elif name in used:
+            counts[USED_SPARES] += 1
         elif SPARES[1].match(name):
             counts[SPARES[0]] += 1
         elif name in synthesis:
@@ -111,7 +122,10 @@ def main():
 
     total = sum(counts.values())
     print(f"instance count: {args.def_file}")
-    for label in ORDER:
+    order = list(ORDER)
+    if used:
+        order.insert(1, USED_SPARES)
+    for label in order:
         print(f"instance count: {label:48s} {counts[label]:7d}")
     print(f"instance count: {'Total':48s} {total:7d}")
     print(f"instance count: {'Fill cells, not counted':48s} {fill:7d}")
