@@ -51,3 +51,47 @@ r13-gds-compare-test: $(R13_BASE_GDS) $(foreach fault,$(R13_GDS_FAULTS),$(R13_CH
 	@grep -E 'Metal4.drawing|PASS' $(R13_CHECKS)/gds_compare_fallback.log
 	@echo "r13-gds-compare-test: PASS, the Metal4 and Activ fill faults were refused and the same GDS passed"
 
+# Each check that passes over the spares by name must hold a spare that the used table names to every rule of a
+# functional register. On the 1.2 layout every spare is still tied and on no chain, so each must refuse the flop.
+R13_TEST_USED := $(abspath tests/cases/spares_used_flop.csv)
+R13_TEST_FLOP := spare_12_flop0
+R13_TEST_MISSING := $(abspath tests/cases/spares_used_missing.csv)
+R13_CHECK_LOGS := $(abspath $(R13_CHECKS))
+
+.PHONY: r13-exclusion-test
+r13-exclusion-test: r12-run
+	@mkdir -p $(R13_CHECKS)
+	@echo "r13-exclusion-test: $(R13_TEST_FLOP) named as used on the 1.2 layout"
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) SPARES_USED=$(R13_TEST_USED) CHECK_STEP=placed CHECK_SDC=constraints/galibier_wis.func.sdc \
+	    $(call layout,flow/ci_checks.tcl) > $(R13_CHECK_LOGS)/exclusion_ci.log 2>&1; \
+	    if ! grep -q '^  $(R13_TEST_FLOP)/CLK$$' $(R13_CHECK_LOGS)/exclusion_ci.log \
+	        || ! grep -q '^check: FAIL constraints leave' $(R13_CHECK_LOGS)/exclusion_ci.log; then \
+	        echo "r13-exclusion-test: FAIL, the unclocked-register check passed over $(R13_TEST_FLOP)"; exit 1; fi
+	@grep -E '^check: [0-9]+ (used|clock)' $(R13_CHECK_LOGS)/exclusion_ci.log
+	@echo "r13-exclusion-test: unclocked-register check refused $(R13_TEST_FLOP)"
+	@if SPARES_USED=$(R13_TEST_USED) python3 scripts/check_floorplan.py --def $(R12_REL)/placed.def \
+	    --chains $(R12_REL)/scan_chains.tsv --settings $(R12_SETTINGS) > $(R13_CHECKS)/exclusion_floorplan.log 2>&1 \
+	    || ! grep -q ' 1 scan flops are in no chain' $(R13_CHECKS)/exclusion_floorplan.log; then \
+	    echo "r13-exclusion-test: FAIL, the floorplan check passed over $(R13_TEST_FLOP)"; exit 1; fi
+	@echo "r13-exclusion-test: floorplan check refused $(R13_TEST_FLOP) on no chain"
+	@SPARES_USED=$(R13_TEST_USED) python3 scripts/instance_count.py $(R12_REL)/synth/galibier_wis.v $(R12_REL)/eco.def \
+	    > $(R13_CHECKS)/exclusion_count.log 2>&1 && grep -q 'Logic cells from used spares  *1$$' $(R13_CHECKS)/exclusion_count.log \
+	    || { echo "r13-exclusion-test: FAIL, the instance count did not count $(R13_TEST_FLOP) as logic"; exit 1; }
+	@grep -E 'spare|Spare' $(R13_CHECKS)/exclusion_count.log
+	@echo "r13-exclusion-test: instance count counted $(R13_TEST_FLOP) as logic"
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) SPARES_USED=$(R13_TEST_USED) CAPTURE_STEP=eco CAPTURE_CORNER=slow \
+	    $(call layout,scripts/capture_timing.tcl) > $(R13_CHECK_LOGS)/exclusion_capture.log 2>&1; \
+	    if ! grep -q '^scan enable timing: FAIL.*flops reached' $(R13_CHECK_LOGS)/exclusion_capture.log; then \
+	    echo "r13-exclusion-test: FAIL, the capture timing's scan_en check passed over $(R13_TEST_FLOP)"; exit 1; fi
+	@grep -E '^scan enable timing: (reaches|FAIL)' $(R13_CHECK_LOGS)/exclusion_capture.log
+	@echo "r13-exclusion-test: scan_en check of the capture timing refused $(R13_TEST_FLOP)"
+	@echo "r13-exclusion-test: a table that names a spare which the layout lacks"
+	@cd $(R12_RUN) && BUILD=$(R12_BUILD) SPARES_USED=$(R13_TEST_MISSING) CHECK_STEP=placed CHECK_SDC=constraints/galibier_wis.func.sdc \
+	    $(call layout,flow/ci_checks.tcl) > $(R13_CHECK_LOGS)/exclusion_missing_ci.log 2>&1; \
+	    if ! grep -q '^check: FAIL used spare spare_999_flop0 is not in the layout' $(R13_CHECK_LOGS)/exclusion_missing_ci.log; then \
+	    echo "r13-exclusion-test: FAIL, the unclocked-register check took a spare that the layout lacks"; exit 1; fi
+	@if SPARES_USED=$(R13_TEST_MISSING) python3 scripts/instance_count.py $(R12_REL)/synth/galibier_wis.v $(R12_REL)/eco.def \
+	    > $(R13_CHECKS)/exclusion_missing_count.log 2>&1; then \
+	    echo "r13-exclusion-test: FAIL, the instance count took a spare that the layout lacks"; exit 1; fi
+	@echo "r13-exclusion-test: unclocked-register check and instance count refused the missing spare"
+	@echo "r13-exclusion-test: PASS, every check held the used spare to the rules of a functional register"
