@@ -95,3 +95,23 @@ r13-exclusion-test: r12-run
 	    echo "r13-exclusion-test: FAIL, the instance count took a spare that the layout lacks"; exit 1; fi
 	@echo "r13-exclusion-test: unclocked-register check and instance count refused the missing spare"
 	@echo "r13-exclusion-test: PASS, every check held the used spare to the rules of a functional register"
+
+# Distance from every standard cell to the nearest unused spare of each type after the ECO, and the places beyond
+# 150 um
+R13_SPARES_USED := release_1_3/spares_used.csv
+
+.PHONY: r13-spare-reach r13-spare-reach-test
+r13-spare-reach: $(R13_BUILD)/eco.def $(R13_SPARES_USED)
+	@mkdir -p $(R13_CHECKS)
+	@python3 release_1_3/spare_reach_by_type.py $< --lef $(KIT_LEFS) --used $(R13_SPARES_USED) \
+	    > $(R13_CHECKS)/spare_reach_by_type.log; status=$$?; cat $(R13_CHECKS)/spare_reach_by_type.log; exit $$status
+
+# A used table that names a spare which the layout lacks must be refused
+r13-spare-reach-test:
+	@mkdir -p $(R13_CHECKS)
+	@echo "r13-spare-reach-test: expecting a failure on a table that names spare_999_flop0"
+	@if python3 release_1_3/spare_reach_by_type.py $(R12_REL)/eco.def --lef $(KIT_LEFS) --used $(R13_TEST_MISSING) \
+	    > $(R13_CHECKS)/spare_reach_missing.log 2>&1; then \
+	    echo "r13-spare-reach-test: FAIL, the table was taken"; exit 1; fi
+	@grep FAIL $(R13_CHECKS)/spare_reach_missing.log
+	@echo "r13-spare-reach-test: PASS, the table was refused"
