@@ -32,9 +32,10 @@ r13-synth: $(R13_SRC)/.patched
 	$(R13_MAKE) synth
 
 # Equivalence of the 1.3 RTL with the routed 1.2 netlist. Both copies take the PLM-P term back to the 1.2 rule,
-# because no proof reaches an accepted label: acceptance takes five receiver frames of 17,280 cycles. The copy
-# bit_8_held loads 0 into bit 8 of TX_C2 and must be proved equal. The copy bit_8_free keeps the write of bit 8 and
-# must be refused, which shows that the proof sees the new logic.
+# because the proof finds no trace to an accepted label within its budget (acceptance takes five receiver frames of
+# 17,280 cycles each), so a copy with the term ends with no answer. The copy bit_8_held loads 0 into bit 8 of TX_C2
+# and must be proved equal. The copy bit_8_free keeps the write of bit 8 and must be refused, which shows that the
+# proof sees the new logic.
 R13_COPIES := $(R13_BUILD)/copies
 R13_EQUIV := $(R13_BUILD)/equiv
 R13_BASE_NETLIST := $(R12_BUILD)/checks/eco.v
