@@ -423,6 +423,7 @@ proc remember {net} {
     if {![dict exists $changes [$net getName]]} {
         dict set changes [$net getName] start [lindex [wire_shapes $net] 0]
         dict set changes [$net getName] cut {}
+        dict set changes [$net getName] patch {}
     }
 }
 

@@ -19,7 +19,7 @@ define r13_session
 	@grep -h -E '^eco (guard|route|splice):|spare cells used' $(R13_LOGS)/eco_$(1).log || true
 endef
 
-.PHONY: r13-eco r13-timing
+.PHONY: r13-eco r13-timing r13-guard-test
 
 # The rules stand only in a make whose build is not the 1.3 folder, so that a make for the 1.3 RTL does not meet
 # the 1.0 stages' rules for the same files
@@ -87,5 +87,30 @@ $(R13_REPORTS)/timing.rpt: $(R13_BUILD)/eco.odb $(R13_REPORTS)/timing_1.2.txt re
 	@{ echo "Worst slack of release 1.3 against 1.2, both extracted by the router's rules"; \
 	    cat $(R13_REPORTS)/timing_1.2.txt; grep -h '^eco timing: \(1.3 [fs]\|worst\|hold miss \|FAIL\)' $(R13_LOGS)/timing_1.3_*.log; } > $@
 	@if grep -q 'hold miss \|FAIL\| [1-9][0-9]* hold misses' $@; then cat $@; echo "release 1.3: FAIL, hold missed"; rm $@; exit 1; fi
+
+# Each guard must stop the stage on a fault that it alone catches: a net over fanout 8 before routing, and after
+# the splice a cell moved by 0.48 um, a filler added, a filler removed, a buffer resized, a Metal4 path shortened
+# and a Metal2 path of a held net shortened. The faults run on copies in a folder of their own.
+R13_GUARD := $(R13_RUN)/guard_test
+R13_GUARD_FAULTS := fanout:nets~over~a~fanout moved:cells~moved added:cells~added removed:cells~removed \
+    resized:cells~resized metal4:wires~changed~on~Via3 held:held~wires~changed
+
+r13-guard-test: $(R13_BUILD)/eco.odb
+	@mkdir -p $(R13_GUARD)
+	@for item in $(R13_GUARD_FAULTS); do \
+	    fault=$${item%%:*}; guard=$$(echo $${item#*:} | tr '~' ' '); \
+	    session=$$(test $$fault = fanout && echo connect || echo splice); \
+	    log=$(R13_GUARD)/$$fault.log; \
+	    run=$$(test $$fault = fanout && echo $(R13_GUARD) || echo $(R13_RUN)); \
+	    if BUILD=$(R13_BUILD) ECO_START=$(R13_START) ECO_FAULT=$$fault ECO_RUN=$$run ECO_OUT=$(R13_GUARD) \
+	        $(call layout,release_1_3/eco_$$session.tcl) > $$log 2>&1; then \
+	        echo "r13-guard-test: FAIL, the $$session session finished with the $$fault fault"; exit 1; fi; \
+	    grep -h '^eco fault:' $$log; \
+	    failed=$$(grep -c '^eco guard: FAIL' $$log); \
+	    if ! grep -q "^eco guard: FAIL $$guard" $$log || test $$failed != 1; then \
+	        grep -h '^eco guard' $$log; echo "r13-guard-test: FAIL, the $$fault fault was not caught by its guard alone"; exit 1; fi; \
+	    grep -h "^eco guard: FAIL $$guard" $$log | cut -c1-150; \
+	done
+	@echo "r13-guard-test: PASS, each of the 7 guards stopped the stage on its own fault"
 
 endif
