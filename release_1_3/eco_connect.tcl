@@ -597,15 +597,15 @@ join_pin $read_gate A2 $read_none
 # and serves as a NOR.
 lassign [take_spares $plm_anchor {
     {nand {A B Y} "accepted C2 bits 7 to 4 not zero"}
-    {nand {A B Y} "accepted C2 bits 3, 2 and 0 not 0, 0 and 1"}
+    {nand {A B Y} "accepted C2 bits 3 and 2 not zero or bit 0 clear"}
     {nor {A B Y} "accepted C2 bits 7 and 6 zero"}
     {nor {A B Y} "accepted C2 bits 5 and 4 zero"}
     {oai {A1 A2 Y} "accepted C2 bits 3 and 2 zero"}
-    {mux {A0 A1 S X} "raw defect update with labels equal, 01h or 03h"}
+    {mux {A0 A1 S X} "raw defect update when labels equal or C2 is 01h or 03h"}
 }] upper_set lower_not zero_76 zero_54 zero_32 update_mux
 lassign [take_spares $plm_anchor {
     {oai {A1 A2 Y} "accepted C2 01h or 03h"}
-    {mux {A0 A1 S X} "raw defect update with labels equal or 01h"}
+    {mux {A0 A1 S X} "raw defect update when labels equal or C2 is 01h"}
 }] equipped bit1_mux
 foreach {gate first second name} [list $zero_76 A 7 u_regs.label_zero_7_6 $zero_76 B 6 {} \
         $zero_54 A 5 u_regs.label_zero_5_4 $zero_54 B 4 {} $zero_32 A1 3 u_regs.label_zero_3_2 $zero_32 A2 2 {}] {
@@ -800,7 +800,7 @@ puts $handle "instance,cluster,type,function"
 foreach name [lsort -dictionary [dict keys $used]] {
     regexp {^spare_([0-9]+)_} $name -> cluster
     lassign [dict get $used $name] type function
-    puts $handle "$name,$cluster,[master_of [$block findInst $name]],\"$function\""
+    puts $handle "$name,$cluster,[master_of [$block findInst $name]],$function"
 }
 close $handle
 set handle [open $build/scan_chains.tsv w]

@@ -1,8 +1,6 @@
 # Faults for the guard test
 
-# Each fault breaks one rule of the ECO on a cell or net that the ECO leaves alone, so that exactly one guard
-# sees it. The fanout fault goes in before routing, where the router would wire its pin; the others go in
-# after the branches are spliced.
+# Name each fault with the session that takes it
 set fault $::env(ECO_FAULT)
 set fault_sessions {fanout connect moved splice added splice removed splice resized splice metal4 splice held splice}
 if {![dict exists $fault_sessions $fault]} {
@@ -58,6 +56,8 @@ proc shift_path {layer} {
     error "eco fault: no $layer path to shorten"
 }
 
+# Break one rule on a cell or net that the ECO leaves alone, so that exactly one guard sees it. The fanout fault
+# goes in before routing, since its new pin has no wire; the others go in after the branches are spliced.
 if {[dict get $fault_sessions $fault] eq $eco_session} {
     switch $fault {
         fanout {

@@ -1,14 +1,12 @@
 # Release 1.3 ECO routing in a scratch session
 
-# The router moves wires of other nets to make way, whatever their wire type or dont_touch, and it routes a net
-# that gains a pin anew from all its pins, Metal4 wires included. This session therefore reads the connected
-# layout from DEF, turns the wires of every other net into special wires, which the router keeps, and routes
-# only the new nets and each new branch, from a landing on a 1.2 shape of its net. The branches go back into
-# the database in the splice session, and this session is never saved.
 source release_1_3/eco_settings.tcl
 source release_1_3/eco_wires.tcl
 source $run_dir/route.tcl
 
+# Read the connected layout from DEF, because turning wires into special wires is known to crash in a database
+# read from the layout tool's own file. This session is never saved: its branches go back into the database in
+# the splice session.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -42,7 +40,8 @@ proc hold_wire {net} {
     odb::dbWire_destroy $wire
 }
 
-# Hold every net that is not routed here
+# Hold every net that is not routed here. The router moves the wires of other nets to make way, whatever their
+# wire type or dont_touch, but keeps special wires.
 set held 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $route_nets [$net getName]]} {
@@ -54,8 +53,9 @@ foreach net [$block getNets] {
 puts "eco route: $held nets held as special wires, [dict size $route_nets] nets to route"
 
 # Reduce each net that gains pins to its new pins and one landing: the Metal2 or Metal3 shape of its 1.2 wire
-# nearest to them, made a pin of the net. The other pins are taken off for this session only. Its 1.2 wire is
-# held as special wire of the net itself, so the branch may touch it.
+# nearest to them, made a pin of the net. The router would route a net with all its pins anew, Metal4 wires
+# included, so the other pins are taken off for this session only. Its 1.2 wire is held as special wire of the
+# net itself, so the branch may touch it.
 set landings {}
 dict for {name plan} $route_nets {
     lassign $plan kind pins
