@@ -129,18 +129,20 @@ include eco/test_pattern.mk
 include release_1_3/source.mk
 include release_1_3/layout.mk
 include release_1_3/checks.mk
+include release_1_3/signoff.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 selftests
 
-# Continuous integration follows release 1.2, the next base. Releases 1.0 and 1.1 are rebuilt by make signoff.
+# Continuous integration runs the function checks on the RTL of release 1.3 and the flow of release 1.2, the base
+# that 1.3 changes by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-test-pattern
 
-# Bench, coverage and mutants on the RTL of release 1.2
-ci-function: test-pattern-source
-	signoff run signoff/galibier_wis_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+# Bench, coverage and mutants on the RTL of release 1.3
+ci-function: r13-source
+	signoff run signoff/galibier_wis_1_3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 # Flow of release 1.2 through detailed placement, its checks, equivalence and the early sign-off run
 ci-layout: r12-run test-pattern-source
@@ -150,7 +152,7 @@ ci-layout: r12-run test-pattern-source
 	signoff run signoff/galibier_wis_1_2.toml --early $(R12_REL)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test released-gds-test r12-exclusion-test r12-abstract-test
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test released-gds-test r12-exclusion-test r12-abstract-test r12-fill-estimate-test r13-selftests
 
 # Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco

@@ -109,8 +109,8 @@ reason = "FIFO flush flags and their acknowledges, levels held until the other s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.config_held_c2", "u_cdc.config_held_j0_trace", "u_cdc.config_held_j1_trace"]
-reason = "configuration held at hclk until the acknowledge returns, taken on the synchronised request"
+from = ["u_cdc.config_held_c2", "u_cdc.config_held_j0_trace", "u_cdc.config_held_j1_trace", "spare_34_flop0"]
+reason = "configuration held at hclk until the acknowledge returns, taken on the synchronised request; spare_34_flop0 is the held copy of TX_C2 bit 8 under its spare name"
 
 [[crossing]]
 scheme = "qualified"
@@ -172,6 +172,8 @@ max = 1013.04
 start = "build/galibier_wis_1_2/eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal4", "Via3", "Metal5", "Via4", "TopVia1", "TopMetal1"]
+except = ["spare_30_flop0", "spare_34_flop0", "spare_41_flop1"]
+reason = "the three spare flops that carry TX_C2 bit 8 join a clock leaf or a net above the leaves of their domain, so they are sinks of the tree that 1.2 did not have"
 
 [[goal]]
 figure = "cells_added"

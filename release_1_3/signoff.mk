@@ -1,0 +1,84 @@
+# Release 1.3 views, project checks and sign-off
+
+# The 1.0 checks and views run from a folder of links in which flow/settings.tcl is that of 1.2, as for 1.2. The
+# ECO's database, GDS and netlist are made by the ECO stage alone, so the 1.0 rules for them are held off.
+R13_LINKS := $(abspath $(R13_BUILD))/links
+R13_ABS := $(abspath $(R13_BUILD))
+R13_KEEP := -o $(R13_ABS)/eco.odb -o $(R13_ABS)/eco.gds -o $(R13_ABS)/eco.v -o $(R13_ABS)/eco.def \
+    -o $(R13_ABS)/synth/galibier_wis.v
+R13_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_ABS) DESIGN_JSON=$(R13_DESIGN_JSON) RTL_FILES="$(R13_RTL_FILES)" \
+    $(R13_KEEP) SETTINGS=release_1_2/settings.tcl LAYOUT_DIR=$(R13_LINKS) SPARES_USED=$(CURDIR)/release_1_3/spares_used.csv
+R13_PICTURE := runs/layout_1_3.png
+
+.PHONY: r13-links r13-views r13-views-commit r13-latency r13-latency-run r13-checks r13-signoff r13-density r13-selftests
+
+r13-links:
+	@mkdir -p $(R13_LINKS)/flow
+	@for script in flow/*.tcl; do \
+	    test $$script = flow/settings.tcl || ln -sfn $(CURDIR)/$$script $(R13_LINKS)/$$script; \
+	done
+	@ln -sfn $(CURDIR)/release_1_2/settings.tcl $(R13_LINKS)/flow/settings.tcl
+	@for folder in constraints scripts tests release_1_2 release_1_3; do ln -sfn $(CURDIR)/$$folder $(R13_LINKS)/$$folder; done
+
+# Hand-off views: those of 1.0's flow, the covering abstract and the filled GDS
+r13-views: r13-eco r13-links
+	$(R13_CHECK_MAKE) views
+	@mkdir -p $(R13_BUILD)/views/handoff
+	python3 release_1_2/covering_abstract.py $(R13_BUILD)/views/galibier_wis.lef $(R13_BUILD)/views/handoff/galibier_wis.lef
+	cp $(R13_BUILD)/filled.gds $(R13_BUILD)/views/handoff/galibier_wis.gds
+	@cmp $(R13_BUILD)/views/handoff/galibier_wis.lef views/release_1_2/galibier_wis.lef \
+	    && echo "release 1.3: the covering abstract equals that of 1.2" \
+	    || { echo "release 1.3: FAIL, the covering abstract differs from that of 1.2"; exit 1; }
+	@cmp $(R13_BUILD)/views/pins.csv views/pins.csv && echo "release 1.3: the pin table equals that of 1.0 and 1.2" \
+	    || { echo "release 1.3: FAIL, the pin table differs"; exit 1; }
+
+# Copy the timing models and the skew schedule into the repository. The abstract and the pin table stay those of 1.2.
+r13-views-commit: r13-views
+	@mkdir -p views/release_1_3
+	rm -f views/release_1_3/*.lib
+	cp $(R13_BUILD)/views/*.lib $(R13_BUILD)/views/skew_schedule.csv views/release_1_3/
+
+# The TX FIFO read latency on the 1.3 RTL
+$(R13_BUILD)/bench.f: $(R13_SRC)/.patched tb/bench.f $(R13_DESIGN_JSON)
+	@grep -v '^rtl/\|^tb/' tb/bench.f > $@
+	@for file in $(R13_RTL_FILES); do echo $$file >> $@; done
+	@grep '^tb/' tb/bench.f | sed 's|^tb/|$(R13_SRC)/tb/|' >> $@
+
+r13-latency: $(R13_BUILD)/bench.f
+	$(R13_MAKE) r13-latency-run
+
+r13-latency-run:
+	$(call latency_run,tx-read-latency,$(R13_BUILD)/bench.f,workload)
+	$(call latency_run,tx-read-latency,$(R13_BUILD)/bench.f,transmit)
+	@for test in $(LATENCY_RUNS); do \
+	    log=$(LATENCY_DIR)/tx-read-latency_$$test.log; \
+	    test "$$(cat $(LATENCY_DIR)/tx-read-latency_$$test.status)" = 0 && tail -n 1 $$log | grep -q '^BENCH PASS' \
+	        && grep -q '^TX FIFO read latency check: first word' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log \
+	        || { echo "r13-latency: FAIL in test=$$test"; exit 1; }; \
+	done
+	@echo "r13-latency: PASS, every read within four tx_clk cycles in the 1.3 $(LATENCY_RUNS)"
+
+# The project's checks on the 1.3 layout, as on 1.2, each holding the used spares to the rules of a functional
+# register
+r13-checks: r13-views r13-latency
+	$(R13_CHECK_MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check \
+	    SCAN_ENABLE_LIMIT=4.0
+	$(R13_CHECK_MAKE) scan-shift four-state equiv CHECK_STEP=eco
+	@cd $(R13_LINKS) && BUILD=$(abspath $(R13_BUILD)) $(call layout,release_1_2/base_report.tcl) \
+	    > $(R13_BUILD)/logs/base_report.log 2>&1; status=$$?; grep '^base report' $(R13_BUILD)/logs/base_report.log; exit $$status
+	python3 release_1_2/abstract_check.py $(R13_BUILD)/views/handoff/galibier_wis.lef --def $(R13_BUILD)/eco.def
+	$(MAKE) --no-print-directory r13-gds-compare r13-spare-reach
+
+# The whole sign-off run of 1.3, then the kit's density rules on its filled GDS in a run of their own
+r13-signoff: r13-checks
+	signoff run signoff/galibier_wis_1_3.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) r13-density
+
+r13-density:
+	signoff run signoff/galibier_wis_1_3.density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/density_1_3
+
+release-1.3:
+	signoff run signoff/galibier_wis_1_3.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1_3
+
+# Self-tests of the 1.3 checks
+r13-selftests: r13-gds-compare-test r13-exclusion-test r13-spare-reach-test r13-guard-test
