@@ -4,13 +4,13 @@
 # ECO's database, GDS and netlist are made by the ECO stage alone, so the 1.0 rules for them are held off.
 R13_LINKS := $(abspath $(R13_BUILD))/links
 R13_ABS := $(abspath $(R13_BUILD))
-R13_KEEP := -o $(R13_ABS)/eco.odb -o $(R13_ABS)/eco.gds -o $(R13_ABS)/eco.v -o $(R13_ABS)/eco.def \
-    -o $(R13_ABS)/synth/galibier_wis.v
+R13_KEEP := $(foreach file,eco.odb eco.gds eco.v eco.def synth/galibier_wis.v placed.odb cts.odb route.odb final.odb,\
+    -o $(R13_ABS)/$(file))
 R13_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_ABS) DESIGN_JSON=$(R13_DESIGN_JSON) RTL_FILES="$(R13_RTL_FILES)" \
     $(R13_KEEP) SETTINGS=release_1_2/settings.tcl LAYOUT_DIR=$(R13_LINKS) SPARES_USED=$(CURDIR)/release_1_3/spares_used.csv
 R13_PICTURE := runs/layout_1_3.png
 
-.PHONY: r13-links r13-views r13-views-commit r13-latency r13-latency-run r13-checks r13-signoff r13-density r13-selftests
+.PHONY: r13-links r13-views r13-views-commit r13-latency r13-latency-run r13-checks r13-base-checks r13-signoff r13-density r13-selftests
 
 r13-links:
 	@mkdir -p $(R13_LINKS)/flow
@@ -58,14 +58,25 @@ r13-latency-run:
 	done
 	@echo "r13-latency: PASS, every read within four tx_clk cycles in the 1.3 $(LATENCY_RUNS)"
 
+# The ECO layout's cells come from the 1.2 synthesis and the spares, so its instance count sorts them by that netlist
+R13_BASE_NETLIST := $(abspath build/galibier_wis_1_2/synth/galibier_wis.v)
+
 # The project's checks on the 1.3 layout, as on 1.2, each holding the used spares to the rules of a functional
-# register
+# register. 1.3 has no placement of its own, and sign-off's frozen check holds its cells to the places of 1.2, so
+# the floorplan check takes the utilisation from the placed 1.2 layout and the chains from the ECO's.
 r13-checks: r13-views r13-latency
-	$(R13_CHECK_MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check \
-	    SCAN_ENABLE_LIMIT=4.0
+	SPARES_USED=release_1_3/spares_used.csv \
+	python3 scripts/check_floorplan.py --def $(R13_BUILD)/eco.def --placed build/galibier_wis_1_2/placed.def \
+	    --chains $(R13_BUILD)/scan_chains.tsv --settings release_1_2/settings.tcl
+	$(R13_CHECK_MAKE) reports capture-timing schedule-margin loop-paths view-check SCAN_ENABLE_LIMIT=4.0
+	$(R13_CHECK_MAKE) instance-count NETLIST=$(R13_BASE_NETLIST) -o $(R13_BASE_NETLIST)
 	$(R13_CHECK_MAKE) scan-shift four-state equiv CHECK_STEP=eco
-	@cd $(R13_LINKS) && BUILD=$(abspath $(R13_BUILD)) $(call layout,release_1_2/base_report.tcl) \
-	    > $(R13_BUILD)/logs/base_report.log 2>&1; status=$$?; grep '^base report' $(R13_BUILD)/logs/base_report.log; exit $$status
+	$(MAKE) --no-print-directory r13-base-checks
+
+# Read data loads, the scan_en tree, the abstract's cover, the GDS against 1.2's and the spare reach by type
+r13-base-checks: r13-links
+	@cd $(R13_LINKS) && BUILD=$(R13_ABS) $(call layout,release_1_2/base_report.tcl) \
+	    > $(R13_ABS)/logs/base_report.log 2>&1; status=$$?; grep '^base report' $(R13_ABS)/logs/base_report.log; exit $$status
 	python3 release_1_2/abstract_check.py $(R13_BUILD)/views/handoff/galibier_wis.lef --def $(R13_BUILD)/eco.def
 	$(MAKE) --no-print-directory r13-gds-compare r13-spare-reach
 

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="chain table written by the stitching step")
+    parser.add_argument("--placed", help="placed layout whose utilisation is judged, if not --def")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -121,8 +122,12 @@ def main():
         fail(f"core aspect {core_width / core_height:.2f} is not a 4:1 strip")
 
     # Utilisation of cells and macros over the core
+    # A metal-only change keeps the cells of its base, so its utilisation is judged on the base's placed layout.
+    placed = read_def(args.placed) if args.placed else design
+    if args.placed:
+        print(f"check_floorplan: utilisation from {args.placed}")
     area = 0.0
-    for name, (master, *_rest) in design["components"].items():
+    for name, (master, *_rest) in placed["components"].items():
         if master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         if master not in sizes:
