@@ -993,3 +993,78 @@ With the tolerance of ±0.15 ns, an offset of −0.9 ns at slow keeps every grou
 fast does so but for the two write groups at the late end, whose input hold hold repair then mends, as in 1.0. The
 TX read data still needs about 0.8 ns of the offset at slow, so the schedule stays at −0.9 / −0.45 ns for the macros
 and 0 / 0 ns for the loops.
+
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 is the chip team's second change request on the 1.2 masks: B1 error insertion in bit 8 of ``TX_C2`` and
+no PLM_P on an accepted label of 01h (the Galibier-WIS interface, B1 error insertion and the equipped label). It is
+built from the 1.2 spare cells on the routed 1.2 database and changes only Metal1, Via1, Metal2, Via2 and Metal3.
+No cell is added, removed, moved or resized, and every front-end layer, Metal4 and above and their fill stay as in
+1.2.
+
+Function
+~~~~~~~~
+
+The RTL change stands in ``release_1_3/rtl.patch`` on the 1.2 RTL, and the testbench change in
+``release_1_3/tb.patch``. ``make r13-source`` applies both after the 1.1 patches to a copy in
+``build/galibier_wis_1_3/src``, so ``rtl/`` and the 1.2 stage scripts stay as released. The patch adds three flops and
+a few gates:
+
+=================================  ==========================  ========  ======================
+Register                           Clock                       Reset     Takes
+=================================  ==========================  ========  ======================
+``u_regs.b1_insert``               hclk                        hresetn   bit 8 of a TX_C2 write
+``u_cdc.config_held_b1_insert``    configuration launch gate   none      the register
+``u_cdc.tx_b1_insert``             configuration capture gate  tx_rst_n  the held copy
+=================================  ==========================  ========  ======================
+
+The XOR on bit 0 of B1 sits where the frame builder still marks the B1 word, before scrambling. The scrambler adds a
+sequence that does not depend on the data, so the line carries the inverted bit and the next B1, which sums the line
+word, covers it. Inverting after scrambling would have needed a fourth flop, because no later stage marks the word.
+A synthesis of the 1.3 RTL has 7 cells and 3 registers more than that of 1.2.
+
+Spares used
+~~~~~~~~~~~
+
+The ECO stage (``release_1_3/eco_connect.tcl``) finds each connection point in the 1.2 database by its structure,
+takes the nearest spares whose pins the router can reach, and writes the table of the spares that it uses,
+``release_1_3/spares_used.csv``. It uses 16 spares in 7 clusters, against the plan's 24: three flops, four NAND2,
+three NOR2, three MUX2, two OAI21 and one XOR2. The label term needs nine gates, because an accepted 01h must
+take the place of the comparison only when bits 7 to 1 are zero. Hold on the new connections is met without spare
+buffers (worst +0.124 ns at fast through a changed net).
+
+Each used flop joins a chain of its own domain by rewiring scan data pins, and keeps its spare name, because a
+renamed cell counts as one removed and one added. Every ``scan_en`` leaf already drives eight pins, so the flops take
+``scan_en`` from nets above the leaves that have room: a second-level net and the trunk. The held copy's cluster
+buffer lies under Metal2 that the router could not pass, and no other buffer lies within 100 um, so that flop takes
+the trunk directly over about 153 um. Their clock pins join leaves with fewer than eight sinks of the hclk tree and
+of the configuration launch and capture gates, and their resets join copies of hresetn and of the transmit reset
+with room. No changed net has more than eight loads.
+
+Routing
+~~~~~~~
+
+A net that gains or loses a pin keeps every 1.2 shape. The ECO connects the spares and cuts removed tie branches on
+Metal1 to Metal3 in the database, then routes in a scratch session read from the DEF, in which every other net is held
+as special wiring and each net that gains a pin keeps only its new pins and a landing on a Metal2 or Metal3 shape of
+its own 1.2 wire. The router is limited to Metal1 to Metal3. The splice session adds the new wiring to the 1.2
+database and stops on any added, removed, moved or resized cell, any changed wire on Via3 or above or on a held net,
+or a net over a fanout of eight. ``make r13-guard-test`` shows each of those seven guards stopping the stage on a
+fault that it alone catches. The fill is drawn again on every layer by the 1.2 fill script, which gives Metal4 and
+above and Activ exactly as in 1.2, and ``make r13-gds-compare`` holds every layer outside the changed masks to the
+1.2 GDS.
+
+The ECO changes 52 nets (41 with a new branch or wire, 11 tie nets only cut), against a goal of at most 100, and
+adds 1.9 um of Metal1, 1,646 um of Metal2 and 3,203 um of Metal3.
+
+Checks
+~~~~~~
+
+The 1.3 sign-off configuration freezes the routed 1.2 layout: base layers, ports, pins, pin order, outline and the
+clock tree, except for the three used flops that join it, and the layers Metal4, Via3, Metal5, Via4, TopVia1 and
+TopMetal1. The goals are no cell added, removed, moved or resized and at most 100 nets routed again. The qualified
+crossing of the transmit configuration names the held copy under its spare name. The project's checks that pass over
+spares by name read the table of used spares (``SPARES_USED``) and pass over the unused ones only, so every used
+spare is held to the rules of a functional register (``make r13-exclusion-test``). After the ECO the spare reach is
+given per cell type, from every standard cell to the nearest unused spare of that type (``make r13-spare-reach``).
