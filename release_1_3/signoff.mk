@@ -21,7 +21,7 @@ r13-links:
 	@for folder in constraints scripts tests release_1_2 release_1_3; do ln -sfn $(CURDIR)/$$folder $(R13_LINKS)/$$folder; done
 
 # Hand-off views: those of 1.0's flow, the covering abstract and the filled GDS
-r13-views: r13-eco r13-links
+r13-views: r13-eco r13-links $(R13_PICTURE)
 	$(R13_CHECK_MAKE) views
 	@mkdir -p $(R13_BUILD)/views/handoff
 	python3 release_1_2/covering_abstract.py $(R13_BUILD)/views/galibier_wis.lef $(R13_BUILD)/views/handoff/galibier_wis.lef
@@ -31,6 +31,13 @@ r13-views: r13-eco r13-links
 	    || { echo "release 1.3: FAIL, the covering abstract differs from that of 1.2"; exit 1; }
 	@cmp $(R13_BUILD)/views/pins.csv views/pins.csv && echo "release 1.3: the pin table equals that of 1.0 and 1.2" \
 	    || { echo "release 1.3: FAIL, the pin table differs"; exit 1; }
+
+# Draw the used spares and the new wires over the 1.2 layout
+$(R13_PICTURE): $(R13_BUILD)/eco.def build/galibier_wis_1_2/eco.def release_1_3/spares_used.csv release_1_3/eco_picture.py
+	klayout -zz -r release_1_3/eco_picture.py -rd start=build/galibier_wis_1_2/eco.def -rd def=$(R13_BUILD)/eco.def \
+	    -rd spares=release_1_3/spares_used.csv -rd lefs="$(KIT_LEFS)" -rd picture=$@ > $(R13_BUILD)/logs/picture.log 2>&1 \
+	    || (tail -20 $(R13_BUILD)/logs/picture.log; exit 1)
+	@grep -h '^picture:' $(R13_BUILD)/logs/picture.log
 
 # Copy the timing models and the skew schedule into the repository. The abstract and the pin table stay those of 1.2.
 r13-views-commit: r13-views
