@@ -133,7 +133,7 @@ include release_1_3/signoff.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 selftests
+.PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 selftests
 
 # Continuous integration runs the function checks on the RTL of release 1.3 and the flow of release 1.2, the base
 # that 1.3 changes by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
@@ -204,12 +204,13 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout of 1.0, the same
-# for the line test pattern ECO of release 1.1 and for the base layout of release 1.2, side by side at five sign-off
-# jobs each. The 1.0 layout is built first, since the ECO starts from it and 1.2 keeps its pins. The 1.0 and 1.1 GDS
-# must then equal the released ones.
+# for the line test pattern ECO of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3,
+# side by side at four sign-off jobs each. The 1.0 and 1.2 layouts are built first, since the 1.1 ECO starts from 1.0
+# and the 1.3 ECO from 1.2. The 1.0, 1.1 and 1.2 GDS must then equal the released ones.
 signoff:
 	$(MAKE) eco
-	$(MAKE) -j 3 signoff-1.0 test-pattern-signoff r12-signoff SIGNOFF_JOBS=5
+	$(MAKE) r12-eco
+	$(MAKE) -j 4 signoff-1.0 test-pattern-signoff r12-signoff r13-signoff SIGNOFF_JOBS=4
 	$(MAKE) released-gds
 
 signoff-1.0:
@@ -219,10 +220,10 @@ signoff-1.0:
 	$(MAKE) scan-shift four-state equiv tx-read-latency CHECK_STEP=eco
 	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) --record
 
-# The release runs: the whole sign-off of both layouts, then the release bars of each, which leave nothing open
+# The release runs: the whole sign-off of the four layouts, then the release bars of each, which leave nothing open
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 3 release-1.0 release-test-pattern release-1.2 SIGNOFF_JOBS=5
+	$(MAKE) -j 4 release-1.0 release-test-pattern release-1.2 release-1.3 SIGNOFF_JOBS=4
 
 release-1.0:
 	signoff run signoff/galibier_wis.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

@@ -328,6 +328,50 @@ runs the abstract check on the 1.0 abstract and on the 1.2 abstract with one obs
 the released ones in ``runs/released_gds.sha256``, and ``make released-gds-test`` shows it refusing a copy with one
 byte more. All three self-tests are in ``make selftests``.
 
+The fill of 1.2 is in the GDS only, so ``make r12-fill-estimate`` bounds its effect on timing. It scales the kit's
+extraction rules layer by layer by factors derived from each layer's fill density and clearance
+(``release_1_2/fill_estimate.py``), extracts the routed layout with and without them, and times both modes at both
+corners, one corner a session (``release_1_2/fill_estimate.tcl``). It fails on a negative slack with fill.
+``make r12-fill-estimate-test`` shows it refusing a fill log without one layer and a negative slack.
+
+Release 1.3 checks
+------------------
+
+``make r13-checks`` runs the same scripts on the metal-only ECO of release 1.3 in ``build/galibier_wis_1_3``, with
+``SPARES_USED`` naming the table of the spares that the ECO uses (``release_1_3/spares_used.csv``). Each script that
+passes over spares by name then passes over the unused ones only, so every used spare is held to the rules of a
+functional register. The floorplan check traces the chains in the ECO's layout and takes the utilisation from the
+placed 1.2 layout, since a metal-only change keeps its base's cells. The instance count sorts the cells by the 1.2
+synthesis, from which they come. ``make r13-latency`` runs the TX FIFO read latency on the 1.3 RTL, and ``make
+r13-base-checks`` the base report, the abstract check and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - ``release_1_3/gds_compare.py``
+     - The 1.3 GDS against the 1.2 GDS, fill included, layer by layer and datatype by datatype, cells and instances
+       too. It fails on any difference outside the changed masks (Metal1, Via1, Metal2, Via2 and Metal3, or a set
+       given in ``R13_CHANGED_MASKS``), and gives the area added and removed on each changed mask
+   * - ``release_1_3/spare_reach_by_type.py``
+     - For each spare cell type, the Manhattan distance from every standard cell to the nearest unused spare of that
+       type, and the places beyond 150 um. It reports and does not fail on them, since the ECO uses spares on purpose
+   * - ECO stage guards (``release_1_3/eco_guards.tcl``)
+     - Run by the stage itself: no cell added, removed, moved or resized, no changed wire on Via3 and above or on a
+       held net outside the new branches, and no net over eight loads
+
+``make r13-gds-compare-test`` makes two faulty copies of the 1.2 GDS, one Metal4 wire moved by 0.48 um and one Activ
+fill square shrunk by 0.1 um (``tests/cases/gds_fault.py``), and the comparison must refuse each and pass the 1.2
+GDS against itself. ``make r13-exclusion-test`` names one unused spare flop as used on the 1.2 layout, and the
+unclocked-register check, the floorplan check, the ``scan_en`` reach and the instance count must each hold it as a
+functional register and refuse it. ``make r13-spare-reach-test`` gives a table with a spare that the layout lacks.
+``make r13-guard-test`` runs the stage's sessions with seven faults, each of which only one guard may catch: a net
+over eight loads, a cell moved by 0.48 um, a filler added, a filler removed, a buffer resized, a Metal4 path
+shortened and a Metal2 path of a held net shortened. ``make r13-selftests`` runs all four, and ``make selftests``
+takes them in.
+
 Not covered
 -----------
 
