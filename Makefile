@@ -205,12 +205,13 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 
 # Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout of 1.0, the same
 # for the line test pattern ECO of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3,
-# side by side at four sign-off jobs each. The 1.0 and 1.2 layouts are built first, since the 1.1 ECO starts from 1.0
-# and the 1.3 ECO from 1.2. The 1.0, 1.1 and 1.2 GDS must then equal the released ones.
+# side by side. Each sign-off run takes 7 to 9 GB and up to 5 GB more in each tool that it runs, so four runs share
+# the host at three jobs each. The 1.0 and 1.2 layouts are built first, since the 1.1 ECO starts from 1.0 and the 1.3
+# ECO from 1.2. The GDS of the released ones must then equal them byte for byte.
 signoff:
 	$(MAKE) eco
 	$(MAKE) r12-eco
-	$(MAKE) -j 4 signoff-1.0 test-pattern-signoff r12-signoff r13-signoff SIGNOFF_JOBS=4
+	$(MAKE) -j 4 signoff-1.0 test-pattern-signoff r12-signoff r13-signoff SIGNOFF_JOBS=3
 	$(MAKE) released-gds
 
 signoff-1.0:
@@ -223,7 +224,7 @@ signoff-1.0:
 # The release runs: the whole sign-off of the four layouts, then the release bars of each, which leave nothing open
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 4 release-1.0 release-test-pattern release-1.2 release-1.3 SIGNOFF_JOBS=4
+	$(MAKE) -j 4 release-1.0 release-test-pattern release-1.2 release-1.3 SIGNOFF_JOBS=3
 
 release-1.0:
 	signoff run signoff/galibier_wis.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

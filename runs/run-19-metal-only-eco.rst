@@ -86,11 +86,12 @@ table naming a missing spare, and each of the seven guards of the ECO stage stop
 Sign-off run
 ------------
 
-``signoff run signoff/galibier_wis_1_3.toml -j 3 --record`` ran beside run 18 from 23:12, with the highest
-out-of-memory score. At 23:44 the kernel stopped it for memory, as intended, after these checks had passed::
+``signoff run signoff/galibier_wis_1_3.toml -j 3 --record`` ran beside the third release attempt of run 17 from
+23:12, with the highest out-of-memory score. At 23:44 the kernel stopped it for memory, as intended, after these
+checks had passed::
 
     PASS  lock, rebuilt (9), design (14), size (2), structure (7), equiv (6), frozen (13), coverage (3), grid (7),
           antenna (1)
 
-Its timing, electrical, clocks, DRC, LVS, IR, power, crossings, rtl, gate-level simulation, mutants and the density
-run of 1.3 have not run. Release 1.3 is not signed off.
+Its timing, electrical, clocks, DRC, LVS, IR, power, crossings, rtl, gate-level simulation and mutants did not run
+then. Run 18 runs the whole sign-off run of 1.3 again, and its density run.
