@@ -6,7 +6,8 @@ with a concrete failing case, and the plan was fixed for every one. R1 to R11 co
 come from a second review of the revised plan, and L1 to L6 from a review of the signed-off layout, its constraints,
 scripts, run records and documents. E1 to E5 come from a review of the change request for the line test pattern of
 release 1.1, and P1 to P15 from a review of the plan for that change, made before its design work started. B1 to
-B11 come from a review of the plan for the next base layout, release 1.2. A run named ``test=...`` is a testbench run
+B11 come from a review of the plan for the next base layout, release 1.2, and B12 and M1 to M4 from a review of the
+1.2 sign-off and of the plan for the metal-only change of release 1.3. A run named ``test=...`` is a testbench run
 chosen by that plusarg. Each
 of those runs passes on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist.
 The layout figures come from the whole sign-off runs and the project's own reports on the finished layout.
@@ -359,8 +360,10 @@ The layout figures come from the whole sign-off runs and the project's own repor
    * - B7
      - A covering abstract keeps chip fill out of the block, which has none of its own.
      - Minor
-     - The block fills Metal1 to Metal5 and TopMetal1 in its GDS.
-     - Sign-off's drc with ``decks.density = true`` on the filled GDS
+     - The block fills Metal1 to Metal5, TopMetal1 and Activ in its GDS to the kit's minimum densities.
+     - The density run, ``signoff/galibier_wis_1_2.density.toml``, on the filled GDS (run 16): every
+       density rule passes but TopMetal2's, the chip's layer. The block's own sign-off leaves the density rules out
+       (B12).
    * - B8
      - The 1.0 notes say that the abstract obstructs the whole core, which it does not, and the 1.1 notes that port
        nets changed their antenna figures, though all 538 pin sections are equal.
@@ -386,3 +389,47 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Minor
      - The plan now gives 269.7 um, which the spare grid uses.
      - The floorplan check, which holds the macro places to the settings
+   * - B12
+     - Run 15: every density rule passed on the filled 1.2 GDS but TM2.c (TopMetal2 at 0% against 25%). TopMetal2
+       belongs to the chip, so the block can never pass that rule, and the pending row called this a fault of the
+       sign-off command, which ran the rules as configured.
+     - Serious
+     - The 1.2 configuration leaves ``decks.density`` out, as those of 1.0 and 1.1 do, with the reason beside
+       ``[decks]``, and the tool row is gone.
+     - 1.2's sign-off run in the working build (run 18). ``make release`` on a clean checkout, whose SIGNOFF PASS
+       would close this finding, has not finished (run 17).
+   * - M1
+     - The covering abstract keeps the chip's fill out of Metal1 to TopMetal1, and an 800 um window fits inside the
+       block's 1,013 um height, so with density left out no check would see a window miss (MFil.h, MFil.k,
+       AFil.g2, AFil.g3) that only new block masks could mend.
+     - Serious
+     - A second configuration of the filled layout runs the kit's density rules with ``--only drc`` in a folder of
+       its own, and ``make signoff`` runs it. Only TopMetal2's rule stands in ``signoff/pending``, as the chip's
+       layer.
+     - The density run on the 1.2 GDS (run 16: 590 rules, only TM2.c open). The 1.3 configuration has not run.
+   * - M2
+     - 14,552 pins on 1,819 leaves is exactly eight per ``scan_en`` leaf, and the tree is held, so joining any leaf
+       gives nine loads against Liberty's fanout limit of eight. Clock leaves are full the same way.
+     - Serious
+     - The used flops take ``scan_en`` from a second-level net and the trunk, which have room, and their clocks
+       from leaves with fewer than eight sinks. The ECO stage stops on any net over eight loads.
+     - The ECO stage's fanout guard, seen to fail in ``make r13-guard-test``, and the project's ``scan_en`` report
+       (fanout at most 8) and clock report on the 1.3 layout (run 19), and sign-off's electrical check on 1.3
+       (run 18)
+   * - M3
+     - A clock leaf, reset net or ``scan_en`` net of 1.2 has Metal4 wires and Via3 cuts. Routed again on Metal1 to
+       Metal3 it loses them, or gains new ones, so the Metal4 and Via3 masks change.
+     - Serious
+     - Every 1.2 shape of a net that gains a pin is kept. Only the new branch is routed, from a landing on its own
+       Metal2 or Metal3 wire, with every other wire held, and a removed branch is cut on Metal1 to Metal3 only.
+     - The ECO stage's guards on Via3 and above and on held nets, each seen to fail in ``make r13-guard-test``; the
+       GDS layer comparison of 1.3 against 1.2 (34 of 41 layers equal, only the changed masks differ) and
+       sign-off's frozen check of the held layers (runs 18 and 19)
+   * - M4
+     - Sign-off's frozen check requires each layer under ``layers`` to be unchanged, so listing Metal1 to Metal3
+       fails on the first new wire, and Metal4 to TopMetal1 would go unchecked.
+     - Serious
+     - ``layers`` lists the held layers: Metal4, Via3, Metal5, Via4, TopVia1 and TopMetal1. The fill is in the GDS
+       only, so the project's layer comparison is the only check of the fill.
+     - Sign-off's frozen check on 1.3 (runs 18 and 19), and ``make r13-gds-compare-test``, in which the comparison
+       refuses a GDS with one Metal4 shape moved and one with one Activ fill shape changed

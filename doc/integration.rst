@@ -471,8 +471,27 @@ The 1.2 abstract obstructs the whole block on Metal1 to Metal5 and TopMetal1, cu
 signal pin from outside the edge on its own layer, and each TopMetal1 supply strap from TopMetal2 above, with the
 layer's spacing around both. Route only TopMetal2 over the block. Any chip wire that you placed in the gaps of the
 1.0 or 1.1 abstract must move to TopMetal2. The block fills its own Metal1 to Metal5, TopMetal1 and Activ in its GDS,
-so keep chip fill out of those layers over the block, and fill TopMetal2 over it with the rest of the chip: the
-kit's TopMetal2 density rule (25%) can only be met at the chip.
+so keep chip fill out of those layers over the block, and fill TopMetal2 over it with the rest of the chip. Run the
+kit's density rules at the chip after TopMetal2 is filled: its TopMetal2 rule (TM2.c, at least 25%) can only be met
+there, because the block draws no TopMetal2.
+
+The block meets every other density rule of the kit on its own, the 800 um window rules included. Its sign-off
+leaves the density rules out, and a density run of its own on the filled GDS checks them (run 16), with
+TM2.c the one rule open:
+
+=========  ========  ================
+Layer      Density   Kit's range
+=========  ========  ================
+Activ      36.74%    35% to 55%
+GatPoly    22.42%    at least 15%
+Metal1     43.55%    35% to 60%
+Metal2     41.75%    35% to 60%
+Metal3     41.28%    35% to 60%
+Metal4     49.23%    35% to 60%
+Metal5     41.28%    35% to 60%
+TopMetal1  35.95%    25% to 70%
+TopMetal2  0.00%     25% to 70%, yours
+=========  ========  ================
 
 ============================  ===========================================================================
 Item                          Release 1.2
@@ -489,6 +508,33 @@ and an XOR2, with two low and two high tie cells of its own. Every spare input i
 every output is open. The spare flops are on no chain and off ``scan_en``. A later metal-only change keeps every
 cell and fill cell in place and changes only Metal1 to Metal5 and their vias, takes out the metal fill where it
 routes and fills again.
+
+Release 1.3: metal-only change
+------------------------------
+
+Release 1.3 adds the chip team's second change request to release 1.2 (see the Galibier-WIS interface, B1 error
+insertion and the equipped label): bit 8 of ``TX_C2`` inverts bit 0 of every B1 byte sent, and an accepted C2 of 01h
+raises no PLM_P. It is built from 16 of the 1.2 spare cells and changes only the Metal1, Via1, Metal2, Via2 and
+Metal3 masks. Every front-end mask, Metal4 and above and their fill are those of 1.2, and no cell is added, removed or
+moved.
+
+============================  ===========================================================================
+Item                          Release 1.3 against 1.2
+============================  ===========================================================================
+Masks                         Metal1, Via1, Metal2, Via2 and Metal3 change; every other mask is 1.2's
+Abstract and pin table        Those of 1.2, byte for byte (``views/release_1_2/galibier_wis.lef``)
+Timing models                 New, in ``views/release_1_3``, for both modes at three corners
+Netlist                       New: 16 spares join the logic under their spare names
+Scan chains                   Chain 0 (tx_clk) grows to 871 flops and chain 15 (hclk) to 1,129
+Skew schedule                 Unchanged, in ``views/release_1_3/skew_schedule.csv``
+Registers                     ``TX_C2`` bit 8, read and write, reset 0
+============================  ===========================================================================
+
+To take release 1.3, replace the 1.2 masks of Metal1 to Metal3 and Via1 to Via2 with those of the 1.3 GDS, and
+load the 1.3 timing models and netlist in place of those of 1.2. The abstract and pins are unchanged, so your routing
+over the block and your TopMetal2 fill stay as they are. Your test program must take the two longer chains, and
+software that writes ``TX_C2`` must write 0 in bit 8 unless it wants B1 errors on the line. The block's receiver no
+longer raises PLM_P when it accepts a label of 01h, whatever ``RX_C2_EXPECTED`` holds.
 
 What is not covered
 -------------------

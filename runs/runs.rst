@@ -156,6 +156,44 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0; 1.2 density: TM2.c open (tool row)
      - 1.2: 73,926
      - 1.2: 1,517,795 um2 of cells (57.5%)
+   * - 16
+     - Release 1.2 in the working build: density run (``--only drc``), the kit's extra DRC rules, fill estimate
+     - estimated +1.204 ns with fill (func, slow)
+     - 0.0
+     - estimated +0.038 ns with fill
+     - 0
+     - 0; density: TM2.c only (listed); extra rules: 862, no marker
+     - 1.2: 73,926
+     - 1.2: as run 15
+   * - 17
+     - Three ``make release`` runs on clean clones (079377a, 67d2310, 73e74fc): the kernel's out-of-memory killer
+       stopped a sign-off run in the first two, and the third was stopped to end within the working session
+     - 1.0 and 1.1 as run 15
+     - 0.0
+     - 1.0 and 1.1 as run 15
+     - 0
+     - not reached for 1.2
+     - as run 15
+     - as run 15
+   * - 18
+     - Whole sign-off runs of 1.2 and 1.3 in the working build, and the density run of 1.3
+     - 1.2: +1.901 ns; 1.3: +1.901 ns with four nets extracted in part
+     - 0.0
+     - 1.2: +0.081 ns; 1.3: +0.081 ns (func, fast)
+     - 0
+     - 0 for both; 1.2 SIGNOFF PASS, 1.3 SIGNOFF FAIL on parasitics
+     - 1.2 and 1.3 as runs 15 and 19
+     - 1.2 and 1.3 as runs 15 and 19
+   * - 19
+     - Release 1.3 metal-only ECO in the working build: 16 spares, 52 nets, project checks and self-tests; sign-off
+       run stopped for memory after ten checks
+     - 1.3: +1.851 ns by the project's timing
+     - 0.0
+     - 1.3: +0.097 ns (fast) by the project's timing
+     - 0 router violations
+     - not run
+     - 1.3: 73,933 by the instance count, 16 spares in the logic
+     - 1.3: as 1.2
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

@@ -33,6 +33,23 @@ galibier_wis_1_2,setup_slack_ns,1.90088
 galibier_wis_1_2,synth_cells,57024
 galibier_wis_1_2,timed_endpoints,73579
 galibier_wis_1_2,wire_length_um,4.93246e+06
+galibier_wis_1_3,bench_rx_line_mbps,9953.28
+galibier_wis_1_3,bench_rx_payload_mbps,9584.64
+galibier_wis_1_3,bench_tx_line_mbps,9953.28
+galibier_wis_1_3,bench_tx_payload_mbps,9584.64
+galibier_wis_1_3,cell_area_um2,1.51779e+06
+galibier_wis_1_3,core_area_um2,3.98242e+06
+galibier_wis_1_3,die_area_um2,4.05832e+06
+galibier_wis_1_3,excepted_endpoints,1014
+galibier_wis_1_3,exceptions,14
+galibier_wis_1_3,hold_slack_ns,0.081023
+galibier_wis_1_3,max_delays_ns,7.233
+galibier_wis_1_3,period_ns,7.233
+galibier_wis_1_3,power_mw,110.591
+galibier_wis_1_3,setup_slack_ns,1.90088
+galibier_wis_1_3,synth_cells,57031
+galibier_wis_1_3,timed_endpoints,73593
+galibier_wis_1_3,wire_length_um,4.93716e+06
 galibier_wis_test_pattern,bench_rx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_rx_payload_mbps,9584.64
 galibier_wis_test_pattern,bench_tx_line_mbps,9953.28
