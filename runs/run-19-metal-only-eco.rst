@@ -94,4 +94,4 @@ checks had passed::
           antenna (1)
 
 Its timing, electrical, clocks, DRC, LVS, IR, power, crossings, rtl, gate-level simulation and mutants did not run
-then. Run 18 runs the whole sign-off run of 1.3 again, and its density run.
+then. Run 18 ran the whole sign-off run of 1.3 again.
