@@ -7,7 +7,15 @@ R13_BASE_GDS := build/galibier_wis_1_2/filled.gds
 R13_CHANGED_MASKS ?= Metal1,Via1,Metal2,Via2,Metal3
 R13_FALLBACK_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Metal4,Via3
 
-.PHONY: r13-gds-compare r13-gds-compare-test
+.PHONY: r13-gds-compare r13-gds-compare-test r13-joins
+
+# Every net of the 1.3 layout joins its pins at the nodes of its wire, as the extraction reads it, with each branch's
+# joins to the 1.2 wire listed
+r13-joins: $(R13_BUILD)/eco.odb
+	@mkdir -p $(R13_CHECKS)
+	@BUILD=$(R13_BUILD) ECO_LAYOUT=$(R13_BUILD)/eco.odb ECO_BRANCHES=$(R13_BUILD)/run/branches.tcl \
+	    ECO_REPORT=$(R13_CHECKS)/joins.rpt $(call layout,release_1_3/eco_joins.tcl) > $(R13_BUILD)/logs/joins.log 2>&1; \
+	    status=$$?; grep -h '^eco joins' $(R13_BUILD)/logs/joins.log || tail -5 $(R13_BUILD)/logs/joins.log; exit $$status
 
 # Compare one GDS with the 1.2 GDS into a log: $(call gds_compare,NEW_GDS,LOG,CHANGED_MASKS)
 define gds_compare

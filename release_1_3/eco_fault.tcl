@@ -2,7 +2,7 @@
 
 # Name each fault with the session that takes it
 set fault $::env(ECO_FAULT)
-set fault_sessions {fanout connect moved splice added splice removed splice resized splice metal4 splice held splice}
+set fault_sessions {fanout connect moved splice added splice removed splice resized splice metal4 splice held splice offnode splice}
 if {![dict exists $fault_sessions $fault]} {
     error "eco fault: no fault named $fault"
 }
@@ -56,7 +56,8 @@ proc shift_path {layer} {
     error "eco fault: no $layer path to shorten"
 }
 
-# Break one rule on a cell or net that the ECO leaves alone, so that exactly one guard sees it. The fanout fault
+# Break one rule on a cell or net that the ECO leaves alone, so that exactly one guard sees it. The offnode fault
+# is taken in the splice itself, which leaves the first branch that starts inside a patch of its wire there. The fanout fault
 # goes in before routing, since its new pin has no wire; the others go in after the branches are spliced.
 if {[dict get $fault_sessions $fault] eq $eco_session} {
     switch $fault {

@@ -135,8 +135,9 @@ proc multiset_difference {first second} {
 
 # Wires against the start layout. Via3 and every layer above must be as they were on every net. Metal1 to Metal3
 # must be as they were on every net that the ECO left alone, and on a changed net must be the start shapes, less
-# the cut branches, with the patches of the cut and the new branch added.
-proc check_wires {block folder changes branches} {
+# the cut branches, with the patches of the cut and the new branch added, and with the segments split at a join
+# in place of the segment they came from.
+proc check_wires {block folder changes branches {joins {}}} {
     set start [read_records $folder/start_wires.tsv]
     set now [wire_records $block]
     set upper_faults {}
@@ -190,6 +191,13 @@ proc check_wires {block folder changes branches} {
             lappend added {*}[dict get $branches $name shapes]
         }
         set expected [lsort [concat $expected $added]]
+        if {[dict exists $joins $name]} {
+            if {[catch {set expected [list_minus $expected [lsort [dict get $joins $name removed]]]}]} {
+                lappend held_faults "$name lost at a join a shape that it did not have"
+                continue
+            }
+            set expected [lsort [concat $expected [dict get $joins $name added]]]
+        }
         if {[lindex [wire_shapes $net] 0] ne $expected} {
             lappend held_faults "$name differs on Metal1 to Metal3 from its start, cut and branch"
         }
@@ -221,4 +229,75 @@ proc load_count {net} {
         }
     }
     return $count
+}
+
+# Boxes that a list of wire shapes draws, with each via's boxes on its layers
+proc shape_boxes {shapes} {
+    set boxes {}
+    foreach shape $shapes {
+        if {[llength $shape] == 5} {
+            lappend boxes $shape
+            continue
+        }
+        lassign $shape name x y
+        set via [[[ord::get_db] getTech] findVia $name]
+        if {$via eq "NULL"} {
+            set via [[ord::get_db_block] findVia $name]
+        }
+        lappend boxes {*}[via_boxes $via $x $y]
+    }
+    return $boxes
+}
+
+# Whether two lists of a net's shapes draw the same metal on each layer around the shapes that differ: the boxes
+# that touch those shapes cover the same area before and after, and together no more than either
+proc same_metal {changed before after} {
+    set layers [lsort -unique [lmap box $changed {expr {[llength $box] == 5 ? [lindex $box 0] : [continue]}}]]
+    if {[llength [lmap box $changed {expr {[llength $box] == 5 ? [continue] : $box}}]]} {
+        return 0
+    }
+    set before [shape_boxes $before]
+    set after [shape_boxes $after]
+    foreach layer $layers {
+        set window [lmap box $changed {expr {[lindex $box 0] eq $layer ? $box : [continue]}}]
+        set near_before [lmap box $before {expr {[boxes_touch [list $box] $window] ? $box : [continue]}}]
+        set near_after [lmap box $after {expr {[boxes_touch [list $box] $window] ? $box : [continue]}}]
+        set area_before [union_area $near_before]
+        if {$area_before != [union_area $near_after] || $area_before != [union_area [concat $near_before $near_after]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Every branch meets the wire that it joins at a node of that wire, and every changed net joins its pins by its
+# nodes, as the extraction reads it
+proc check_joins {block changes branches} {
+    set faults {}
+    dict for {name branch} $branches {
+        set net [$block findNet $name]
+        set branch_steps [dict get $branch paths]
+        set kept {}
+        set added {}
+        foreach path [wire_paths $net] {
+            if {[lindex $path 0] in $branch_steps} {
+                lappend added $path
+            } else {
+                lappend kept $path
+            }
+        }
+        foreach join [branch_joins $kept $added] {
+            lassign $join node at_node kind reached
+            if {!$at_node && !$reached} {
+                lappend faults "$name meets its wire at [join $node { }] inside a $kind, off a node"
+            }
+        }
+    }
+    dict for {name change} $changes {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![pins_joined_at_nodes [wire_paths $net] [net_pin_boxes $net]]} {
+            lappend faults "$name leaves its pins in [llength [node_pieces [wire_paths $net] [net_pin_boxes $net]]] pieces by its nodes"
+        }
+    }
+    guard_result "branches off a node" $faults
 }

@@ -18,18 +18,56 @@ set branches {}
 source $run_dir/branches.tcl
 puts "eco splice: [dict size $changes] changed nets, [dict size $branches] routed branches"
 
-# Add each branch to its net's wire
+# Add each branch to its net's wire, joined at a node of the wire that it meets. The extraction joins two paths only
+# at a shared node: a branch that starts inside a patch of the wire is read open. A split segment or a connector
+# draws no new metal; the wire's shapes that they change are kept for the wire guard.
+set joins {}
+set mended 0
+set skipped {}
 dict for {name branch} $branches {
     set net [$block findNet $name]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    set paths [wire_paths $net]
-    foreach steps [dict get $branch paths] {
-        lappend paths [list $steps {} 0]
+    set kept [wire_paths $net]
+    set branch_paths [lmap steps [dict get $branch paths] {list $steps {} 0}]
+    encode_paths $net [concat $kept $branch_paths]
+    set before [lindex [wire_shapes $net] 0]
+    if {[llength $kept]} {
+        lassign [join_at_nodes $kept [dict get $branch paths] [dict get $branch shapes]] fixed connectors notes
+        if {[string match "*connector*" [lindex $notes 0]] && [info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "offnode" \
+                && ![llength $skipped]} {
+            puts "eco fault: the branch of $name is left to meet its wire off a node"
+            lappend skipped $name
+            set fixed $kept
+            set connectors {}
+            set notes {}
+        }
+        foreach note $notes {
+            puts "eco splice: $name $note"
+            incr mended
+        }
+        if {[llength $notes]} {
+            encode_paths $net [concat $fixed $branch_paths $connectors]
+            set after [lindex [wire_shapes $net] 0]
+            set connector_shapes {}
+            foreach path [wire_paths $net] {
+                if {[lindex $path 0] in [lmap connector $connectors {lindex $connector 0}]} {
+                    lappend connector_shapes {*}[lindex $path 1]
+                }
+            }
+            lassign [multiset_difference $before $after] removed added
+            set added [list_minus [lsort $added] [lsort $connector_shapes]]
+            if {![same_metal [concat $removed $added $connector_shapes] $before $after]} {
+                error "eco splice: joining the branch of $name at nodes changes the drawn metal"
+            }
+            dict set joins $name [dict create removed $removed added $added]
+            dict set branches $name paths [concat [dict get $branch paths] [lmap connector $connectors {lindex $connector 0}]]
+            dict set branches $name shapes [lsort [concat [dict get $branch shapes] $connector_shapes]]
+        }
     }
-    encode_paths $net $paths
     $net setDoNotTouch $held
 }
+puts "eco splice: $mended joins moved to a node of the wire, on [dict size $joins] nets"
 
 # Inject a fault for the guard test
 set eco_session splice
@@ -40,7 +78,8 @@ if {[info exists ::env(ECO_FAULT)]} {
 # Guards
 set guard_failures 0
 check_cells $block $run_dir
-check_wires $block $run_dir $changes $branches
+check_wires $block $run_dir $changes $branches $joins
+check_joins $block $changes $branches
 check_fanout $block $fanout_limit
 
 # Every changed net must join all its pins by its wire

@@ -438,9 +438,25 @@ proc area_patches {kept dropped removed pins} {
                 error "eco: a cut leaves a piece of $layer below its least area, with no removed wire beside it that\
                     could make it up"
             }
+            # The patch is drawn from a node of the piece, so that the extraction joins it to the wire
             lassign [lindex $best 0] - x1 y1 x2 y2
-            set x [expr {($x1 + $x2) / 2}]
-            set y [expr {($y1 + $y2) / 2}]
+            set anchor {}
+            foreach path $kept {
+                foreach node [lindex [path_graph [lindex $path 0]] 0] {
+                    lassign $node node_layer nx ny
+                    if {$node_layer ne $layer || ![boxes_touch [list [list $layer $nx $ny $nx $ny]] $piece]} {
+                        continue
+                    }
+                    set reach [expr {abs($nx - ($x1 + $x2) / 2) + abs($ny - ($y1 + $y2) / 2)}]
+                    if {![llength $anchor] || $reach < [lindex $anchor 2]} {
+                        set anchor [list $nx $ny $reach]
+                    }
+                }
+            }
+            if {![llength $anchor]} {
+                error "eco: a piece of $layer below its least area holds no node of its wire to draw a patch from"
+            }
+            lassign $anchor x y
             lappend patches [list [list [list path $layer ROUTED] [list point $x $y] \
                 [list rect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]] \
                 [list [lindex $best 0]] 0]
@@ -464,4 +480,286 @@ proc cut_branches {net removed pins alone} {
     set patches [area_patches $kept $dropped [concat {*}$removed] $pins]
     encode_paths $net [concat $kept $patches]
     list [llength $dropped] [llength $patches]
+}
+
+# The wire as the extraction reads it. Two paths join only where they share a node: a point of a path on its layer,
+# or a via's point on both of its layers. A rect belongs to the point before it. Metal that overlaps away from a node,
+# such as a branch that starts inside a segment or a patch of another path, joins nothing there.
+proc via_layers {name} {
+    global eco_via_layers
+    if {![info exists eco_via_layers($name)]} {
+        set via [[[ord::get_db] getTech] findVia $name]
+        if {$via eq "NULL"} {
+            set via [[ord::get_db_block] findVia $name]
+        }
+        set eco_via_layers($name) [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    return $eco_via_layers($name)
+}
+
+# Nodes and edges of one path, each node as layer, x and y
+proc path_graph {steps} {
+    set layer [lindex $steps 0 1]
+    set nodes {}
+    set edges {}
+    set last {}
+    foreach step [lrange $steps 1 end] {
+        switch [lindex $step 0] {
+            point {
+                set node [list $layer [lindex $step 1] [lindex $step 2]]
+                if {[llength $last] && $node ne $last} {
+                    lappend edges [list $last $node]
+                }
+                lappend nodes $node
+                set last $node
+            }
+            via - tech_via {
+                lassign [via_layers [lindex $step 1]] bottom top
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+                set node [list $layer {*}[lrange $last 1 2]]
+                lappend edges [list $last $node]
+                lappend nodes $node
+                set last $node
+            }
+        }
+    }
+    list $nodes $edges
+}
+
+proc graph_find {parents_name item} {
+    upvar 1 $parents_name parents
+    while {[dict exists $parents $item] && [dict get $parents $item] ne $item} {
+        set item [dict get $parents $item]
+    }
+    return $item
+}
+
+proc graph_union {parents_name first second} {
+    upvar 1 $parents_name parents
+    foreach item [list $first $second] {
+        if {![dict exists $parents $item]} {
+            dict set parents $item $item
+        }
+    }
+    set a [graph_find parents $first]
+    set b [graph_find parents $second]
+    if {$a ne $b} {
+        dict set parents $a $b
+    }
+}
+
+# Pieces of a wire by its nodes, with the pins: the pieces that hold a pin, each as the indices of its pins. A pin
+# joins a node that lies on one of its boxes, on the box's layer.
+proc node_pieces {paths pins} {
+    set parents {}
+    set nodes {}
+    foreach path $paths {
+        lassign [path_graph [lindex $path 0]] path_nodes edges
+        foreach node $path_nodes {
+            graph_union parents $node $node
+            dict set nodes $node 1
+        }
+        foreach edge $edges {
+            graph_union parents {*}$edge
+        }
+    }
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+        graph_union parents [list pin $index] [list pin $index]
+        foreach box [lindex $pins $index] {
+            lassign $box layer x1 y1 x2 y2
+            foreach node [dict keys $nodes] {
+                lassign $node node_layer x y
+                if {$node_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    graph_union parents [list pin $index] $node
+                }
+            }
+        }
+    }
+    set pieces {}
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+        dict lappend pieces [graph_find parents [list pin $index]] $index
+    }
+    dict values $pieces
+}
+
+proc pins_joined_at_nodes {paths pins} {
+    expr {[llength [node_pieces $paths $pins]] <= 1}
+}
+
+# Where the paths of a branch meet the wire that it joins: each branch node that lies on a box of the wire, on the
+# node's layer, with whether it is a node of the wire, what kind of shape it lies on, and whether the piece of the
+# branch that holds it shares a node with the wire elsewhere, such as through a connector
+proc branch_joins {kept branch} {
+    set kept_nodes {}
+    set kept_boxes {}
+    foreach path $kept {
+        lassign [path_graph [lindex $path 0]] nodes edges
+        foreach node $nodes {
+            dict set kept_nodes $node 1
+        }
+        set kind [expr {[lsearch -index 0 [lindex $path 0] rect] >= 0 ? "patch" : \
+            [lsearch -index 0 [lindex $path 0] tech_via] >= 0 || [lsearch -index 0 [lindex $path 0] via] >= 0 ? "via" : "segment"}]
+        foreach box [lindex $path 1] {
+            lappend kept_boxes [list $box $kind]
+        }
+    }
+    set parents {}
+    foreach path $branch {
+        lassign [path_graph [lindex $path 0]] nodes edges
+        foreach node $nodes {
+            graph_union parents $node $node
+        }
+        foreach edge $edges {
+            graph_union parents {*}$edge
+        }
+    }
+    set shared {}
+    foreach node [dict keys $parents] {
+        if {[dict exists $kept_nodes $node]} {
+            dict set shared [graph_find parents $node] 1
+        }
+    }
+    set joins {}
+    foreach path $branch {
+        lassign [path_graph [lindex $path 0]] nodes edges
+        foreach node $nodes {
+            lassign $node layer x y
+            foreach item $kept_boxes {
+                lassign $item box kind
+                lassign $box box_layer x1 y1 x2 y2
+                if {$box_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set at_node [dict exists $kept_nodes $node]
+                    set join [list $node $at_node $kind [dict exists $shared [graph_find parents $node]]]
+                    if {$join ni $joins} {
+                        lappend joins $join
+                    }
+                }
+            }
+        }
+    }
+    return $joins
+}
+
+# Split a path at a point inside one of its segments on a layer: the two paths draw the same metal as the one, and
+# the point becomes a node of both. Returns the two paths' steps, or nothing where no segment holds the point.
+proc split_path {steps layer x y} {
+    set header [lindex $steps 0]
+    set current [lindex $header 1]
+    set last {}
+    for {set index 1} {$index < [llength $steps]} {incr index} {
+        set step [lindex $steps $index]
+        switch [lindex $step 0] {
+            point {
+                lassign $step - px py
+                if {[llength $last] && $current eq $layer} {
+                    lassign $last ax ay
+                    if {($ax == $px && $ax == $x && $y > min($ay, $py) && $y < max($ay, $py)) ||
+                            ($ay == $py && $ay == $y && $x > min($ax, $px) && $x < max($ax, $px))} {
+                        set first [concat [lrange $steps 0 [expr {$index - 1}]] [list [list point $x $y]]]
+                        set second [concat [list [lreplace $header 1 1 $layer]] [list [list point $x $y]] \
+                            [lrange $steps $index end]]
+                        return [list $first $second]
+                    }
+                }
+                set last [list $px $py]
+            }
+            via - tech_via {
+                lassign [via_layers [lindex $step 1]] bottom top
+                set current [expr {$current eq $bottom ? $top : $bottom}]
+            }
+        }
+    }
+    return {}
+}
+
+# Drawn boxes of a connector of default width through points on a layer
+proc connector_boxes {layer points} {
+    set half [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 2}]
+    set boxes {}
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points $index-1] ax ay
+        lassign [lindex $points $index] bx by
+        lappend boxes [list $layer [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
+            [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]
+    }
+    return $boxes
+}
+
+# Make each branch join the wire it meets at a node of that wire. A branch node inside a segment of the wire splits
+# the segment there. A branch node inside a patch or a via pad of the wire gets a connector to the node that the
+# patch or via is drawn from, which must lie in metal already drawn. Returns the kept paths as they are to be
+# written, the connectors' paths, and a line for each join that was mended.
+proc join_at_nodes {kept branch_steps branch_boxes} {
+    set connectors {}
+    set notes {}
+    set mended {}
+    foreach join [branch_joins $kept [lmap steps $branch_steps {list $steps}]] {
+        lassign $join node at_node kind
+        if {$at_node || $node in $mended} {
+            continue
+        }
+        lappend mended $node
+        lassign $node layer x y
+        set done 0
+        for {set index 0} {$index < [llength $kept] && !$done} {incr index} {
+            set halves [split_path [lindex $kept $index 0] $layer $x $y]
+            if {[llength $halves]} {
+                set kept [lreplace $kept $index $index [list [lindex $halves 0] {} 0] [list [lindex $halves 1] {} 0]]
+                lappend notes "splits a segment of the wire at $layer $x $y"
+                set done 1
+            }
+        }
+        if {$done} {
+            continue
+        }
+        # The node of the patch or via that holds the point, nearest first
+        set anchor {}
+        foreach path $kept {
+            if {![boxes_touch [list [list $layer $x $y $x $y]] [lindex $path 1]]} {
+                continue
+            }
+            foreach other [lindex [path_graph [lindex $path 0]] 0] {
+                lassign $other other_layer nx ny
+                set reach [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$other_layer eq $layer && (![llength $anchor] || $reach < [lindex $anchor 2])} {
+                    set anchor [list $nx $ny $reach]
+                }
+            }
+        }
+        if {![llength $anchor]} {
+            error "eco: a branch meets its wire at $layer $x $y in no segment, patch or via of it"
+        }
+        lassign $anchor nx ny
+        set metal {}
+        foreach box [concat {*}[lmap path $kept {lindex $path 1}] $branch_boxes] {
+            if {[lindex $box 0] eq $layer && [llength $box] == 5} {
+                lappend metal $box
+            }
+        }
+        set found 0
+        foreach points [list [list [list $x $y] [list $nx $ny]] [list [list $x $y] [list $nx $y] [list $nx $ny]] \
+                [list [list $x $y] [list $x $ny] [list $nx $ny]]] {
+            if {([lindex $points 0 0] != [lindex $points 1 0] && [lindex $points 0 1] != [lindex $points 1 1]) ||
+                    ([llength $points] == 3 && ($x == $nx || $y == $ny))} {
+                continue
+            }
+            set boxes [connector_boxes $layer $points]
+            set near [lmap box $metal {expr {[boxes_touch [list $box] $boxes] ? $box : [continue]}}]
+            if {[union_area [concat $near $boxes]] == [union_area $near]} {
+                set steps [list [list path $layer ROUTED]]
+                foreach point $points {
+                    lappend steps [list point {*}$point]
+                }
+                lappend connectors [list $steps $boxes 0]
+                lappend notes "draws a connector inside its metal from $layer $x $y to the node at $nx $ny"
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "eco: a branch meets its wire at $layer $x $y inside a $kind, and no connector to the node at\
+                $nx $ny stays inside the metal already drawn"
+        }
+    }
+    list $kept $connectors $notes
 }

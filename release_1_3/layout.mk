@@ -89,11 +89,12 @@ $(R13_REPORTS)/timing.rpt: $(R13_BUILD)/eco.odb $(R13_REPORTS)/timing_1.2.txt re
 	@if grep -q 'hold miss \|FAIL\| [1-9][0-9]* hold misses' $@; then cat $@; echo "release 1.3: FAIL, hold missed"; rm $@; exit 1; fi
 
 # Each guard must stop the stage on a fault that it alone catches: a net over fanout 8 before routing, and after
-# the splice a cell moved by 0.48 um, a filler added, a filler removed, a buffer resized, a Metal4 path shortened
-# and a Metal2 path of a held net shortened. The faults run on copies in a folder of their own.
+# the splice a cell moved by 0.48 um, a filler added, a filler removed, a buffer resized, a Metal4 path shortened,
+# a Metal2 path of a held net shortened, and a branch left to meet its wire off a node. The faults run on copies in
+# a folder of their own.
 R13_GUARD := $(R13_RUN)/guard_test
 R13_GUARD_FAULTS := fanout:nets~over~a~fanout moved:cells~moved added:cells~added removed:cells~removed \
-    resized:cells~resized metal4:wires~changed~on~Via3 held:held~wires~changed
+    resized:cells~resized metal4:wires~changed~on~Via3 held:held~wires~changed offnode:branches~off~a~node
 
 r13-guard-test: $(R13_BUILD)/eco.odb
 	@mkdir -p $(R13_GUARD)
@@ -111,6 +112,6 @@ r13-guard-test: $(R13_BUILD)/eco.odb
 	        grep -h '^eco guard' $$log; echo "r13-guard-test: FAIL, the $$fault fault was not caught by its guard alone"; exit 1; fi; \
 	    grep -h "^eco guard: FAIL $$guard" $$log | cut -c1-150; \
 	done
-	@echo "r13-guard-test: PASS, each of the 7 guards stopped the stage on its own fault"
+	@echo "r13-guard-test: PASS, each of the 8 guards stopped the stage on its own fault"
 
 endif
