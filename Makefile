@@ -133,7 +133,7 @@ include release_1_3/signoff.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 selftests
+.PHONY: ci ci-function ci-layout layouts checks-1.0 signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 selftests
 
 # Continuous integration runs the function checks on the RTL of release 1.3 and the flow of release 1.2, the base
 # that 1.3 changes by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
@@ -203,28 +203,43 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	done
 	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
-# Every stage to GDS, the whole sign-off run and the project's own checks on the finished layout of 1.0, the same
-# for the line test pattern ECO of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3,
-# side by side. Each sign-off run takes 7 to 9 GB and up to 5 GB more in each tool that it runs, so four runs share
-# the host at three jobs each. The 1.0 and 1.2 layouts are built first, since the 1.1 ECO starts from 1.0 and the 1.3
-# ECO from 1.2. The GDS of the released ones must then equal them byte for byte.
-signoff:
+# Every layout from an empty build folder, with the project's checks on each: 1.0 to GDS, the line test pattern ECO
+# of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3. The 1.0 and 1.2 layouts are
+# built first, since the 1.1 ECO starts from 1.0 and the 1.3 ECO from 1.2. The rebuilt GDS of the released layouts
+# must equal them byte for byte.
+layouts:
 	$(MAKE) eco
 	$(MAKE) r12-eco
-	$(MAKE) -j 4 signoff-1.0 test-pattern-signoff r12-signoff r13-signoff SIGNOFF_JOBS=3
+	$(MAKE) -j 4 checks-1.0 test-pattern-checks r12-checks r13-checks
+	$(MAKE) r12-fill-estimate
+	$(MAKE) r13-fill-estimate
 	$(MAKE) released-gds
 
-signoff-1.0:
+checks-1.0:
 	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check
 	$(MAKE) scan-shift four-state equiv tx-read-latency CHECK_STEP=eco
-	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) --record
 
-# The release runs: the whole sign-off of the four layouts, then the release bars of each, which leave nothing open
-release:
-	$(MAKE) signoff
-	$(MAKE) -j 4 release-1.0 release-test-pattern release-1.2 release-1.3 SIGNOFF_JOBS=3
+# Sign-off runs share the host two at a time. A whole run peaks at about 20 GB with its tools, so two at seven
+# cores each stay under 40 GB of the host's 47 GB. The density runs of 1.2 and 1.3 follow the four whole runs.
+SIGNOFF_PAIR_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS := signoff-1.0 test-pattern-signoff r12-signoff r13-signoff r12-density r13-density
+RELEASE_RUNS := release-1.0 release-test-pattern release-1.2 release-1.3 r12-density r13-density
+
+# The plain sign-off runs of every layout. SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv, as is
+# done in the working build before a release.
+signoff: layouts
+	$(MAKE) -j 2 -k $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
+
+signoff-1.0:
+	signoff run signoff/galibier_wis.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The release: every layout and check, then each configuration's release bars once, against the figures already
+# recorded in runs/signoff.csv
+release: layouts
+	$(MAKE) -j 2 -k $(RELEASE_RUNS) SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
 
 release-1.0:
 	signoff run signoff/galibier_wis.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

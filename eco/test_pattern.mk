@@ -98,8 +98,8 @@ test-pattern-latency: $(TP_BUILD)/bench.f
 	@echo "test-pattern-latency: PASS, every read within four tx_clk cycles in the patched $(LATENCY_RUNS)"
 
 # The ECO's own sign-off run, and its release bars
-test-pattern-signoff: test-pattern-checks
-	signoff run signoff/galibier_wis_test_pattern.toml -j $(SIGNOFF_JOBS) --record
+test-pattern-signoff:
+	signoff run signoff/galibier_wis_test_pattern.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 
 # Saturation of the 32-bit error counter and of the 22-bit sum behind it, proved by induction on the patched RTL,

@@ -114,11 +114,10 @@ r12-exclusion-test: r12-run
 	@echo "r12-exclusion-test: scan_en check of the capture timing refused $(R12_FAULT)"
 	@echo "r12-exclusion-test: PASS, every exclusion refused a register outside the spares"
 
-# The whole sign-off run of 1.2, then the kit's density rules on the same filled GDS in a run of their own, in which
-# only TopMetal2's rules, the chip's layer, may stand open (signoff/pending)
-r12-signoff: r12-checks
-	signoff run signoff/galibier_wis_1_2.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) r12-density r12-fill-estimate
+# The whole sign-off run of 1.2. The kit's density rules run on the same filled GDS in a run of their own, in which
+# only TopMetal2's rules, the chip's layer, may stand open (signoff/pending).
+r12-signoff:
+	signoff run signoff/galibier_wis_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: r12-density
 r12-density:

@@ -10,7 +10,8 @@ R13_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_ABS) DESIGN_JSON=$(R13
     $(R13_KEEP) SETTINGS=release_1_2/settings.tcl LAYOUT_DIR=$(R13_LINKS) SPARES_USED=$(CURDIR)/release_1_3/spares_used.csv
 R13_PICTURE := runs/layout_1_3.png
 
-.PHONY: r13-links r13-views r13-views-commit r13-latency r13-latency-run r13-checks r13-base-checks r13-signoff r13-density r13-selftests
+.PHONY: r13-links r13-views r13-views-commit r13-latency r13-latency-run r13-checks r13-base-checks r13-signoff r13-density \
+    r13-fill-estimate r13-selftests
 
 r13-links:
 	@mkdir -p $(R13_LINKS)/flow
@@ -80,20 +81,42 @@ r13-checks: r13-views r13-latency
 	$(R13_CHECK_MAKE) scan-shift four-state equiv CHECK_STEP=eco
 	$(MAKE) --no-print-directory r13-base-checks
 
-# Read data loads, the scan_en tree, the abstract's cover, the GDS against 1.2's and the spare reach by type
+# Read data loads, the scan_en tree, the abstract's cover, the GDS against 1.2's, the spare reach by type and the
+# wire joins
 r13-base-checks: r13-links
 	@cd $(R13_LINKS) && BUILD=$(R13_ABS) $(call layout,release_1_2/base_report.tcl) \
 	    > $(R13_ABS)/logs/base_report.log 2>&1; status=$$?; grep '^base report' $(R13_ABS)/logs/base_report.log; exit $$status
 	python3 release_1_2/abstract_check.py $(R13_BUILD)/views/handoff/galibier_wis.lef --def $(R13_BUILD)/eco.def
-	$(MAKE) --no-print-directory r13-gds-compare r13-spare-reach
+	$(MAKE) --no-print-directory r13-gds-compare r13-spare-reach r13-joins
 
-# The whole sign-off run of 1.3, then the kit's density rules on its filled GDS in a run of their own
-r13-signoff: r13-checks
-	signoff run signoff/galibier_wis_1_3.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) r13-density
+# The whole sign-off run of 1.3, and the kit's density rules on its filled GDS in a run of their own
+r13-signoff:
+	signoff run signoff/galibier_wis_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 r13-density:
 	signoff run signoff/galibier_wis_1_3.density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/density_1_3
+
+# Estimate of the fill's effect on 1.3's timing, as for 1.2
+R13_ESTIMATE := $(R13_ABS)/fill_estimate
+
+r13-fill-estimate: r13-links $(R13_BUILD)/filled.gds
+	@mkdir -p $(R13_ESTIMATE)
+	python3 release_1_2/fill_estimate.py $(KIT_RCX_RULES) $(R13_BUILD)/logs/fill.log $(R13_ESTIMATE)/fill.rules \
+	    --table $(R13_ESTIMATE)/factors.csv
+	@for case in base fill; do \
+	    rules=$$(test $$case = base && echo $(KIT_RCX_RULES) || echo $(R13_ESTIMATE)/fill.rules); \
+	    (cd $(R13_LINKS) && BUILD=$(R13_ABS) ESTIMATE_TASK=extract ESTIMATE_CASE=$$case ESTIMATE_RULES=$$rules \
+	        ESTIMATE_DIR=$(R13_ESTIMATE) ESTIMATE_THREADS=$(ESTIMATE_THREADS) $(call layout,release_1_2/fill_estimate.tcl) \
+	        > $(R13_ABS)/logs/fill_estimate_$$case.log 2>&1 || { tail -5 $(R13_ABS)/logs/fill_estimate_$$case.log; exit 1; }) & \
+	done; wait
+	@for case in base fill; do test -s $(R13_ESTIMATE)/$$case.slow.spef || { echo "fill estimate: FAIL no parasitics of $$case"; exit 1; }; done
+	@for mode in func shift; do for case in base fill; do for corner in slow fast; do \
+	    (cd $(R13_LINKS) && BUILD=$(R13_ABS) ESTIMATE_TASK=time ESTIMATE_CASE=$$case ESTIMATE_MODE=$$mode \
+	        ESTIMATE_CORNER=$$corner ESTIMATE_DIR=$(R13_ESTIMATE) ESTIMATE_THREADS=$(ESTIMATE_THREADS) \
+	        $(call layout,release_1_2/fill_estimate.tcl) > $(R13_ABS)/logs/fill_estimate_$$case.$$mode.$$corner.log 2>&1 \
+	        || tail -5 $(R13_ABS)/logs/fill_estimate_$$case.$$mode.$$corner.log) & \
+	done; done; wait; done
+	python3 release_1_2/fill_summary.py $(R13_ESTIMATE)
 
 release-1.3:
 	signoff run signoff/galibier_wis_1_3.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1_3
