@@ -133,7 +133,7 @@ include release_1_3/signoff.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout layouts checks-1.0 signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 selftests
+.PHONY: ci ci-function ci-layout layouts checks-1.0 fill-estimates signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 selftests
 
 # Continuous integration runs the function checks on the RTL of release 1.3 and the flow of release 1.2, the base
 # that 1.3 changes by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
@@ -204,16 +204,21 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
 # Every layout from an empty build folder, with the project's checks on each: 1.0 to GDS, the line test pattern ECO
-# of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3. The 1.0 and 1.2 layouts are
+# of release 1.1, the base layout of release 1.2 and the metal-only ECO of release 1.3, then the fill estimates and
+# the proof of the 1.3 RTL against the routed 1.2 netlist. The 1.0 and 1.2 layouts are
 # built first, since the 1.1 ECO starts from 1.0 and the 1.3 ECO from 1.2. The rebuilt GDS of the released layouts
 # must equal them byte for byte.
 layouts:
 	$(MAKE) eco
 	$(MAKE) r12-eco
 	$(MAKE) -j 4 checks-1.0 test-pattern-checks r12-checks r13-checks
-	$(MAKE) r12-fill-estimate
-	$(MAKE) r13-fill-estimate
+	$(MAKE) -j 2 fill-estimates r13-equiv
 	$(MAKE) released-gds
+
+# The fill estimates of 1.2 and 1.3, one after the other, since each times eight sessions at once
+fill-estimates:
+	$(MAKE) r12-fill-estimate ESTIMATE_THREADS=1
+	$(MAKE) r13-fill-estimate ESTIMATE_THREADS=1
 
 checks-1.0:
 	$(MAKE) eco

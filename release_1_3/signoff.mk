@@ -72,7 +72,7 @@ R13_BASE_NETLIST := $(abspath build/galibier_wis_1_2/synth/galibier_wis.v)
 # The project's checks on the 1.3 layout, as on 1.2, each holding the used spares to the rules of a functional
 # register. 1.3 has no placement of its own, and sign-off's frozen check holds its cells to the places of 1.2, so
 # the floorplan check takes the utilisation from the placed 1.2 layout and the chains from the ECO's.
-r13-checks: r13-views r13-latency
+r13-checks: r13-views r13-latency r13-synth
 	SPARES_USED=release_1_3/spares_used.csv \
 	python3 scripts/check_floorplan.py --def $(R13_BUILD)/eco.def --placed build/galibier_wis_1_2/placed.def \
 	    --chains $(R13_BUILD)/scan_chains.tsv --settings release_1_2/settings.tcl
