@@ -226,9 +226,10 @@ checks-1.0:
 	$(MAKE) check-floorplan reports capture-timing schedule-margin loop-paths instance-count view-check
 	$(MAKE) scan-shift four-state equiv tx-read-latency CHECK_STEP=eco
 
-# Sign-off runs share the host two at a time. A whole run peaks at about 20 GB with its tools, so two at seven
-# cores each stay under 40 GB of the host's 47 GB. The density runs of 1.2 and 1.3 follow the four whole runs.
-SIGNOFF_PAIR_JOBS ?= 7
+# Sign-off runs share the host two at a time. A whole run with its tools peaked at 21.5 GB at seven jobs and at
+# 17.9 GB at five (run 20), so two at five jobs each plan for 36 GB, under 40 GB of the host's 47 GB. The density
+# runs of 1.2 and 1.3 follow the four whole runs.
+SIGNOFF_PAIR_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-1.0 test-pattern-signoff r12-signoff r13-signoff r12-density r13-density
 RELEASE_RUNS := release-1.0 release-test-pattern release-1.2 release-1.3 r12-density r13-density

@@ -406,7 +406,8 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - A second configuration of the filled layout runs the kit's density rules with ``--only drc`` in a folder of
        its own, and ``make signoff`` runs it. Only TopMetal2's rule stands in ``signoff/pending``, as the chip's
        layer.
-     - The density run on the 1.2 GDS (run 16: 590 rules, only TM2.c open). The 1.3 configuration has not run.
+     - The density runs on the 1.2 GDS (run 16: 590 rules, only TM2.c open) and on the 1.3 GDS (run 20: only TM2.c
+       open). Both runs are part of ``make signoff`` and ``make release``.
    * - M2
      - 14,552 pins on 1,819 leaves is exactly eight per ``scan_en`` leaf, and the tree is held, so joining any leaf
        gives nine loads against Liberty's fanout limit of eight. Clock leaves are full the same way.
@@ -414,8 +415,8 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - The used flops take ``scan_en`` from a second-level net and the trunk, which have room, and their clocks
        from leaves with fewer than eight sinks. The ECO stage stops on any net over eight loads.
      - The ECO stage's fanout guard, seen to fail in ``make r13-guard-test``, and the project's ``scan_en`` report
-       (fanout at most 8) and clock report on the 1.3 layout (run 19), and sign-off's electrical check on 1.3
-       (run 18)
+       (fanout at most 8) and clock report on the 1.3 layout (runs 19 and 20), and sign-off's electrical check on
+       1.3 (runs 18 and 20)
    * - M3
      - A clock leaf, reset net or ``scan_en`` net of 1.2 has Metal4 wires and Via3 cuts. Routed again on Metal1 to
        Metal3 it loses them, or gains new ones, so the Metal4 and Via3 masks change.
@@ -424,12 +425,13 @@ The layout figures come from the whole sign-off runs and the project's own repor
        Metal2 or Metal3 wire, with every other wire held, and a removed branch is cut on Metal1 to Metal3 only.
      - The ECO stage's guards on Via3 and above and on held nets, each seen to fail in ``make r13-guard-test``; the
        GDS layer comparison of 1.3 against 1.2 (34 of 41 layers equal, only the changed masks differ) and
-       sign-off's frozen check of the held layers (runs 18 and 19)
+       sign-off's frozen check of the held layers (runs 18 to 20). The branches join their 1.2 wires at nodes, held
+       by a further guard and by ``make r13-joins`` (run 20).
    * - M4
      - Sign-off's frozen check requires each layer under ``layers`` to be unchanged, so listing Metal1 to Metal3
        fails on the first new wire, and Metal4 to TopMetal1 would go unchecked.
      - Serious
      - ``layers`` lists the held layers: Metal4, Via3, Metal5, Via4, TopVia1 and TopMetal1. The fill is in the GDS
        only, so the project's layer comparison is the only check of the fill.
-     - Sign-off's frozen check on 1.3 (runs 18 and 19), and ``make r13-gds-compare-test``, in which the comparison
+     - Sign-off's frozen check on 1.3 (runs 18 to 20), and ``make r13-gds-compare-test``, in which the comparison
        refuses a GDS with one Metal4 shape moved and one with one Activ fill shape changed

@@ -528,6 +528,8 @@ Netlist                       New: 16 spares join the logic under their spare na
 Scan chains                   Chain 0 (tx_clk) grows to 871 flops and chain 15 (hclk) to 1,129
 Skew schedule                 Unchanged, in ``views/release_1_3/skew_schedule.csv``
 Registers                     ``TX_C2`` bit 8, read and write, reset 0
+Sign-off                      SIGNOFF PASS in the working build (run 20); not yet released
+Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 20)
 ============================  ===========================================================================
 
 To take release 1.3, replace the 1.2 masks of Metal1 to Metal3 and Via1 to Via2 with those of the 1.3 GDS, and

@@ -1050,13 +1050,20 @@ Metal1 to Metal3 in the database, then routes in a scratch session read from the
 as special wiring and each net that gains a pin keeps only its new pins and a landing on a Metal2 or Metal3 shape of
 its own 1.2 wire. The router is limited to Metal1 to Metal3. The splice session adds the new wiring to the 1.2
 database and stops on any added, removed, moved or resized cell, any changed wire on Via3 or above or on a held net,
-or a net over a fanout of eight. ``make r13-guard-test`` shows each of those seven guards stopping the stage on a
-fault that it alone catches. The fill is drawn again on every layer by the 1.2 fill script, which gives Metal4 and
+or a net over a fanout of eight.
+
+Sign-off's extraction joins two paths of a wire only where they share a node, a path's point or a via's point, so
+each branch must join its 1.2 wire at a node. The router may end a branch anywhere on its landing. Where it ends
+inside a 1.2 segment, the splice splits that segment at the point into two paths that draw the same metal. Where it
+ends inside a patch or a via pad, the splice draws a connector from there to the node that the patch or via is drawn
+from, inside metal already drawn. A further guard stops the stage on a branch that meets its wire off a node, and
+``make r13-joins`` reads every net of the finished layout that way. ``make r13-guard-test`` shows each of the eight
+guards stopping the stage on a fault that it alone catches. The fill is drawn again on every layer by the 1.2 fill script, which gives Metal4 and
 above and Activ exactly as in 1.2, and ``make r13-gds-compare`` holds every layer outside the changed masks to the
 1.2 GDS.
 
 The ECO changes 52 nets (41 with a new branch or wire, 11 tie nets only cut), against a goal of at most 100, and
-adds 1.9 um of Metal1, 1,646 um of Metal2 and 3,203 um of Metal3.
+adds 1.9 um of Metal1, 1,647.7 um of Metal2 and 3,203 um of Metal3.
 
 Checks
 ~~~~~~
@@ -1068,3 +1075,14 @@ crossing of the transmit configuration names the held copy under its spare name.
 spares by name read the table of used spares (``SPARES_USED``) and pass over the unused ones only, so every used
 spare is held to the rules of a functional register (``make r13-exclusion-test``). After the ECO the spare reach is
 given per cell type, from every standard cell to the nearest unused spare of that type (``make r13-spare-reach``).
+
+Release runs
+~~~~~~~~~~~~
+
+The figures of each configuration are written to ``runs/signoff.csv`` by a whole sign-off run with ``--record`` in
+the working build. ``make release`` then rebuilds every layout from an empty build folder with the project's checks
+(``make layouts``, about one hour), and runs each configuration's release bars once against those rows, with the
+density runs of 1.2 and 1.3 after them. The sign-off runs share the host two at a time. One whole run with its tools
+peaked at 21.5 GB at seven jobs and 17.9 GB at five (run 20), so two runs at five jobs each are planned for 36 GB,
+under 40 GB of the host's 47 GB. On this host ``make release`` and ``make signoff`` are expected to take about 3.5 hours each, so a release is
+started first on a clean clone, with the host otherwise idle.

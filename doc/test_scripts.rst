@@ -358,19 +358,28 @@ r13-base-checks`` the base report, the abstract check and these:
    * - ``release_1_3/spare_reach_by_type.py``
      - For each spare cell type, the Manhattan distance from every standard cell to the nearest unused spare of that
        type, and the places beyond 150 um. It reports and does not fail on them, since the ECO uses spares on purpose
+   * - ``release_1_3/eco_joins.tcl`` (``make r13-joins``)
+     - Every net of the 1.3 layout read as sign-off's extraction reads it, with paths joined only at shared nodes.
+       It fails on any net whose pins that reading leaves in pieces, and lists where each new branch meets its 1.2
+       wire. It failed on the run-18 layout (8 nets) and passes on the current one
    * - ECO stage guards (``release_1_3/eco_guards.tcl``)
      - Run by the stage itself: no cell added, removed, moved or resized, no changed wire on Via3 and above or on a
-       held net outside the new branches, and no net over eight loads
+       held net outside the new branches and their joins, no branch that meets its wire off a node, and no net over
+       eight loads
 
 ``make r13-gds-compare-test`` makes two faulty copies of the 1.2 GDS, one Metal4 wire moved by 0.48 um and one Activ
 fill square shrunk by 0.1 um (``tests/cases/gds_fault.py``), and the comparison must refuse each and pass the 1.2
 GDS against itself. ``make r13-exclusion-test`` names one unused spare flop as used on the 1.2 layout, and the
 unclocked-register check, the floorplan check, the ``scan_en`` reach and the instance count must each hold it as a
 functional register and refuse it. ``make r13-spare-reach-test`` gives a table with a spare that the layout lacks.
-``make r13-guard-test`` runs the stage's sessions with seven faults, each of which only one guard may catch: a net
+``make r13-guard-test`` runs the stage's sessions with eight faults, each of which only one guard may catch: a net
 over eight loads, a cell moved by 0.48 um, a filler added, a filler removed, a buffer resized, a Metal4 path
-shortened and a Metal2 path of a held net shortened. ``make r13-selftests`` runs all four, and ``make selftests``
+shortened, a Metal2 path of a held net shortened, and a branch left to start inside a patch of its wire. ``make r13-selftests`` runs all four, and ``make selftests``
 takes them in.
+
+``make r13-fill-estimate`` estimates the fill's effect on 1.3's timing with the scripts of 1.2's estimate.
+``scripts/peak_memory.py`` runs a command and samples the resident memory of its whole process tree, which gives the
+peak of a sign-off run with its tools, not only of its largest process.
 
 Not covered
 -----------

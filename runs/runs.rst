@@ -194,6 +194,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - not run
      - 1.3: 73,933 by the instance count, 16 spares in the logic
      - 1.3: as 1.2
+   * - 20
+     - Release 1.3 ECO with every branch joined at a node of its 1.2 wire; whole sign-off run with ``--record``,
+       the 1.3 density run and fill estimate in the working build
+     - 1.3: +1.901 ns
+     - 0.0
+     - 1.3: +0.081 ns (func, fast)
+     - 0 router violations
+     - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
+     - 1.3: as run 19
+     - 1.3: as 1.2
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

@@ -42,7 +42,7 @@ galibier_wis_1_3,core_area_um2,3.98242e+06
 galibier_wis_1_3,die_area_um2,4.05832e+06
 galibier_wis_1_3,excepted_endpoints,1014
 galibier_wis_1_3,exceptions,14
-galibier_wis_1_3,hold_slack_ns,0.081023
+galibier_wis_1_3,hold_slack_ns,0.081038
 galibier_wis_1_3,max_delays_ns,7.233
 galibier_wis_1_3,period_ns,7.233
 galibier_wis_1_3,power_mw,110.591
