@@ -396,8 +396,8 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - The 1.2 configuration leaves ``decks.density`` out, as those of 1.0 and 1.1 do, with the reason beside
        ``[decks]``, and the tool row is gone.
-     - 1.2's sign-off run in the working build (run 18). ``make release`` on a clean checkout, whose SIGNOFF PASS
-       would close this finding, has not finished (run 17).
+     - 1.2's sign-off run in the working build (run 18), and ``make release`` on a clean clone of 034ec5c, which
+       gave SIGNOFF PASS with the release bars of all four releases (run 21)
    * - M1
      - The covering abstract keeps the chip's fill out of Metal1 to TopMetal1, and an 800 um window fits inside the
        block's 1,013 um height, so with density left out no check would see a window miss (MFil.h, MFil.k,
@@ -407,7 +407,7 @@ The layout figures come from the whole sign-off runs and the project's own repor
        its own, and ``make signoff`` runs it. Only TopMetal2's rule stands in ``signoff/pending``, as the chip's
        layer.
      - The density runs on the 1.2 GDS (run 16: 590 rules, only TM2.c open) and on the 1.3 GDS (run 20: only TM2.c
-       open). Both runs are part of ``make signoff`` and ``make release``.
+       open), both again in ``make release`` (run 21)
    * - M2
      - 14,552 pins on 1,819 leaves is exactly eight per ``scan_en`` leaf, and the tree is held, so joining any leaf
        gives nine loads against Liberty's fanout limit of eight. Clock leaves are full the same way.

@@ -462,7 +462,8 @@ Others   all        860 to 1,097  unchanged
 Release 1.2: next base layout
 -----------------------------
 
-Release 1.2 is the base layout for the chip's next tape-out. Its function is that of release 1.1, and it keeps the
+Release 1.2 was released at commit 034ec5c (run 21), together with release 1.3. It is the base layout for the
+chip's next tape-out. Its function is that of release 1.1, and it keeps the
 1.0 outline, ports, pin shapes, pin order, macro places, power grid and clock plan, so ``views/pins.csv`` holds for
 it too. Everything else is new, and the 1.2 views in ``views/release_1_2`` replace those of 1.0 and 1.1: the
 abstract, the six timing models, the netlist, the GDS, the scan chains and the skew schedule.
@@ -528,7 +529,7 @@ Netlist                       New: 16 spares join the logic under their spare na
 Scan chains                   Chain 0 (tx_clk) grows to 871 flops and chain 15 (hclk) to 1,129
 Skew schedule                 Unchanged, in ``views/release_1_3/skew_schedule.csv``
 Registers                     ``TX_C2`` bit 8, read and write, reset 0
-Sign-off                      SIGNOFF PASS in the working build (run 20); not yet released
+Release                       Released at commit 034ec5c (run 21), SIGNOFF PASS with the release bars
 Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 20)
 ============================  ===========================================================================
 

@@ -1081,8 +1081,8 @@ Release runs
 
 The figures of each configuration are written to ``runs/signoff.csv`` by a whole sign-off run with ``--record`` in
 the working build. ``make release`` then rebuilds every layout from an empty build folder with the project's checks
-(``make layouts``, about one hour), and runs each configuration's release bars once against those rows, with the
+(``make layouts``, 21 minutes in run 21), and runs each configuration's release bars once against those rows, with the
 density runs of 1.2 and 1.3 after them. The sign-off runs share the host two at a time. One whole run with its tools
 peaked at 21.5 GB at seven jobs and 17.9 GB at five (run 20), so two runs at five jobs each are planned for 36 GB,
-under 40 GB of the host's 47 GB. On this host ``make release`` and ``make signoff`` are expected to take about 3.5 hours each, so a release is
-started first on a clean clone, with the host otherwise idle.
+under 40 GB of the host's 47 GB. On this host ``make release`` took 2 h 36 min (run 21), and ``make signoff`` is expected to take as long, so a
+release is started first on a clean clone, with the host otherwise idle.

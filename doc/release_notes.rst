@@ -135,9 +135,12 @@ leaves the kit's density rules to a density run of its own on the same filled GD
 (run 16). In the working build the whole sign-off run with that configuration gave SIGNOFF PASS with 31 checks passed
 (run 18), with setup slack +1.901 ns (func, slow) and hold slack +0.081 ns (func, fast) as in run 15.
 
-Release 1.2 is not released. Three ``make release`` runs on clean clones did not finish (run 17). The kernel stopped a
-sign-off run for memory in the first two, and the third was stopped by hand because it could not end in the time
-that was left.
+Release 1.2 was released at commit 034ec5c. Run 21 ran ``make release`` on a clean clone of that commit with an
+empty build folder. It rebuilt the 1.2 GDS byte for byte (SHA-256 in ``runs/released_gds.sha256``), passed every
+project check, and gave SIGNOFF PASS with the release bars (32 passed, the record included), while the density run
+stayed open on TM2.c alone. Three earlier ``make release`` runs did not finish (run 17): the kernel stopped a sign-off
+run for memory in the first two, and the third was stopped by hand. ``make release`` now runs each sign-off once, two
+at a time at five jobs each.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +150,7 @@ that was left.
      - Limit
      - 1.0 (runs 11 to 13)
      - 1.1 (run 13)
-     - 1.2 (runs 15, 16 and 18)
+     - 1.2 (runs 15, 16, 18 and 21)
    * - Spare cells within reach of every standard cell
      - at most 150 um (Manhattan)
      - no spares
@@ -210,8 +213,8 @@ review of the 1.2 sign-off.
 * B9 to B11. The testbench time stays a listed miss. The plan makes no spare-cycle claim for the TX read latency, and
   gives 269.7 um at each end of a macro row.
 * B12. The sign-off configuration leaves the kit's density rules out, as those of 1.0 and 1.1 do, because they judge
-  TopMetal2 too, which the chip fills. Run 18 passed with it in the working build. B12 closes only with
-  ``make release``, which has not finished.
+  TopMetal2 too, which the chip fills. Run 18 passed with it in the working build, and ``make release`` on a clean
+  clone gave SIGNOFF PASS with the release bars (run 21).
 
 Beside the review rows, the kit's 862 extra DRC rules ran once on the filled GDS (run 16, 2 h 34 min) and gave no
 marker. The skew schedule was derived again from the placed timing of 1.2 (``release_1_2/schedule_window.tcl``) and
@@ -221,8 +224,6 @@ group carries a delay cell, 119 in all, so that the groups keep hold at the ends
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* Release 1.2 is not released. ``make release`` on a clean checkout, which must give SIGNOFF PASS in the sign-off
-  run and the release bar of each of 1.0, 1.1 and 1.2, has not finished (run 17), so there is no release commit.
 * The fill's effect on timing is an estimate only (run 16, ``make r12-fill-estimate``), because the extracted
   parasitics do not see the fill, which is in the GDS alone. Extracted again with each filled layer's ground
   capacitance raised by 1.25 to 1.80 times, the worst setup slack falls by 0.697 ns and the worst hold slack by
@@ -233,8 +234,7 @@ Open or not checked
 * The testbench runs exceed 40 s, as for 1.1 (run 18).
 * Sign-off's rtl check rests 2 of 46,263 compare points on random cycles, as for 1.1. The project's equivalence proof
   of the 1.2 netlist is complete.
-* The density run and the extra DRC rules judged the GDS of the working build. The second release attempt of run 17,
-  on a clean clone, built a 1.2 GDS with the same SHA-256.
+* The extra DRC rules judged the GDS of the working build (run 16), which has the SHA-256 of the released one.
 * As for 1.0 and 1.1, the SRAMs are black boxes in DRC and LVS, the IR drop holds only for feed points at a 100 um
   pitch on the TopMetal1 straps, capture is timed but not simulated, no test patterns are produced, and the macros
   have no test access.
@@ -250,9 +250,10 @@ The picture shows the used spares and the new wires over the 1.2 layout.
 .. image:: ../runs/layout_1_3.png
    :width: 800
 
-Release 1.3 passes its whole sign-off in the working build (run 20, SIGNOFF PASS, 31 passed), with its figures
-written to ``runs/signoff.csv``. It is not yet released, because its release bars have not run in one ``make
-release`` on a clean checkout. Its first sign-off run failed one check, the parasitics (run 18): four nets that
+Release 1.3 was released at commit 034ec5c. Run 21 ran ``make release`` on a clean clone of that commit with an
+empty build folder, rebuilt the 1.3 GDS byte for byte (SHA-256 in ``runs/released_gds.sha256``), passed every
+project check, and gave SIGNOFF PASS with the release bars (32 passed, the record of run 20 included), while the
+density run stayed open on TM2.c alone. Its first sign-off run failed one check, the parasitics (run 18): four nets that
 gained a branch (``_023190_``, ``clknet_leaf_67__000593_``, ``net3459`` and ``scan_enable_level2_6_net``) were
 extracted open, although LVS found every connection and the router no violation. Each of those branches started
 inside a patch of the net's 1.2 wire, off the nodes of its wire graph, and sign-off's extraction joins paths only at
@@ -266,7 +267,7 @@ its wire off a node.
 
    * - Goal
      - Limit
-     - 1.3 (runs 19 and 20, working build)
+     - 1.3 (runs 19 to 21)
    * - ECO cells added, removed, moved
      - goal of the 1.3 ECO
      - 0, 0, 0 and none resized (goal 0)
@@ -318,7 +319,11 @@ Build and checks
 Closed review rows
 ~~~~~~~~~~~~~~~~~~
 
-M2 to M4 in the design review come from the review of the plan for 1.3.
+M2 to M4 in the design review come from the review of the plan for 1.3, and B12 and M1 hold for 1.3 as for 1.2.
+
+* B12 and M1. The 1.3 configuration leaves the density rules to a density run of its own on the filled GDS, in which
+  every rule but TM2.c passed (runs 20 and 21), and ``make release`` gave SIGNOFF PASS with the release bars (run
+  21).
 
 * M2. ``scan_en`` comes from a second-level net and the trunk, and the clocks from leaves with room. Every changed
   net has at most eight loads.
@@ -328,9 +333,6 @@ M2 to M4 in the design review come from the review of the plan for 1.3.
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* It is not released. Its release bars, together with those of 1.0, 1.1 and 1.2 and the two density runs, have
-  not run in one ``make release`` on a clean checkout, so B12 and M1 in the design review stay open for the
-  release.
 * The fill's effect on timing is an estimate only (run 20), since the fill is in the GDS alone.
 * The kit's extra DRC rules were not run on the 1.3 GDS.
 * Sign-off's rtl check rests 3 of 46,272 compare points on 20,000 random cycles (``word_errors[3]`` to ``[5]`` of

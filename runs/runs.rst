@@ -204,6 +204,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
      - 1.3: as run 19
      - 1.3: as 1.2
+   * - 21
+     - ``make release`` on a clean clone of 034ec5c: the four layouts rebuilt with every project check, the release
+       bars of 1.0, 1.1, 1.2 and 1.3 and the density runs of 1.2 and 1.3
+     - 1.0: +1.854; 1.1: +0.550; 1.2 and 1.3: +1.901 ns
+     - 0.0
+     - 1.0: +0.103; 1.1: +0.087; 1.2 and 1.3: +0.081 ns
+     - 0
+     - 0; SIGNOFF PASS for all four with the release bars; density open on TM2.c alone
+     - as runs 13, 15 and 19
+     - as runs 13, 15 and 19
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
