@@ -75,6 +75,10 @@ Commit 034ec5c releases 1.2 and 1.3. The SHA-256 of their filled GDS went into `
 ``make released-gds`` now holds every rebuild of all four releases to the released GDS. B12 and M1 in the design
 review are closed.
 
+After the release commit, ``.ci/run`` on a clean clone of beca61c with an empty HOME exited 0 in 14 min 20 s, and
+``make r13-selftests``, ``make r12-fill-estimate-test`` and ``make released-gds-test`` passed in the working build
+with the four released SHA-256 in place.
+
 What was not checked
 --------------------
 
