@@ -130,6 +130,8 @@ include release_1_3/source.mk
 include release_1_3/layout.mk
 include release_1_3/checks.mk
 include release_1_3/signoff.mk
+include release_1_4/source.mk
+include release_1_4/tests.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
