@@ -132,6 +132,8 @@ include release_1_3/checks.mk
 include release_1_3/signoff.mk
 include release_1_4/source.mk
 include release_1_4/tests.mk
+include release_1_4/layout.mk
+include release_1_4/checks.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
