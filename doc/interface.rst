@@ -207,15 +207,16 @@ and 8 B3 errors.
 Remote indications
 ~~~~~~~~~~~~~~~~~~
 
-The receiver sends its B2 and B3 error counts to the transmitter once a frame. The transmitter caps each arriving count
-at its field's maximum (255 for M1, 8 for G1) and adds it to a pending sum, which saturates at twice that maximum. Each
-M1 or G1 insertion sends the pending sum capped at the field's maximum and subtracts what it sent. After a burst of
+The receiver sends its B2 and B3 error counts to the transmitter once a frame time (see `Receiver transfer
+cadence`_ for when, in each release). The transmitter caps each arriving count at its field's maximum (255 for M1, 8
+for G1) and adds it to a pending sum, which saturates at twice that maximum. Each M1 or G1 insertion sends the
+pending sum capped at the field's maximum and subtracts what it sent. After a burst of
 badly errored frames the far end therefore sees at most two further frames of reports before the counts return to zero.
 
 The transmitter sends RDI-L (K2 = 06h) while the receiver has LOS, LOF or AIS-L, and RDI-P (G1 bit 3) while the
-receiver's pointer is in AIS-P or LOP-P. When no update arrives from the receiver for two transmit frames, for example
-because rx_clk has stopped or rx_rst_n is held, the transmitter sends RDI-L, RDI-P and zero counts until updates
-return.
+receiver's pointer is in AIS-P or LOP-P. When no update arrives from the receiver for two whole transmit frames (three
+of its frame starts), for example because rx_clk has stopped or rx_rst_n is held, the transmitter sends RDI-L, RDI-P
+and zero counts until updates return, and drops its pending sums.
 
 Transmit
 --------
@@ -307,12 +308,13 @@ registers.
      - ``INTEGRATION_SET``
      - RW
      - 0000_4E20h
-     - Bits 19 to 0: frames that a raw defect must last before it is declared (20,000 is 2.5 s)
+     - Bits 19 to 0: receiver statuses in which a raw defect must be present before it is declared (20,000 is 2.5 s
+       at one status a frame time)
    * - 01Ch
      - ``INTEGRATION_CLEAR``
      - RW
      - 0001_3880h
-     - Bits 19 to 0: frames that a declared defect must be absent before it clears (80,000 is 10 s)
+     - Bits 19 to 0: receiver statuses in which a declared defect must be absent before it clears (80,000 is 10 s)
    * - 020h to 02Ch
      - ``TX_J0_TRACE``
      - RW
@@ -475,7 +477,9 @@ after five consecutive frames with the same value. PLM_P,
 TIM_L and TIM_P are compared at every receiver status, so a change of an expected value takes effect at the next frame.
 
 A defect is declared after its raw condition has been present in ``INTEGRATION_SET`` consecutive receiver statuses
-(one a frame) and cleared after ``INTEGRATION_CLEAR`` consecutive statuses without it. A value of 0 acts as 1.
+(one a frame time) and cleared after ``INTEGRATION_CLEAR`` consecutive statuses without it. A value of 0 acts as 1.
+From release 1.4 each release of ``rx_rst_n`` adds one status, so resets repeated faster than a frame time shorten
+both times (see `Repeated resets`_).
 
 Transmit configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,8 +545,8 @@ and counts 72 a word, which is 1,244,160 a frame.
 Counting starts with the line word registered at the second or third rx_clk edge after the write that sets
 ``RX_ENABLE`` and stops in the same way after the write that clears it. If the line did not carry the sequence in the
 31 bits before the first counted word, the predictions that use those bits count too. The counts reach
-``PATTERN_ERRORS`` with the receiver status (once a frame), so the counter can still grow up to one frame time after
-``RX_ENABLE`` is cleared. Every count that arrives is added, whatever ``RX_ENABLE`` is then. The receive path behind
+``PATTERN_ERRORS`` with the receiver status (once a frame time), so the counter can still grow up to one frame
+time after ``RX_ENABLE`` is cleared. Every count that arrives is added, whatever ``RX_ENABLE`` is then. The receive path behind
 the framer runs on the same words and is not told of the pattern. A pattern shorter than four frames leaves the framer
 in frame, with B1, B2 and B3 errors counted for the frames that it covers. A longer one puts it out of frame, with
 OOF, LOF after 3 ms and the other defects as for any signal that is not a frame.
@@ -695,6 +699,184 @@ Resets
    * - ``pcs_rst_n``
      - None.
 
+Receiver transfer cadence
+-------------------------
+
+The receiver sends two transfers to other domains: the status to the hclk side (counts, defects, trace and label
+bytes, pattern lock and errors) and the report to the transmitter (B2 and B3 counts, RDI-L and RDI-P). Release 1.4
+launches both from one count of 17,280 rx_clk cycles that runs free of the framer. Releases 1.0 to 1.3 launch them at
+the framer's frame tick, which every ``rx_rst_n`` and every rephase restarts, so their first transfers after
+``rx_rst_n`` come a whole frame time after the release (at the 17,283rd rx_clk edge). Registers, ports and the content
+of the transfers are unchanged. This section also states what the transmitter sends after ``tx_rst_n``, which no
+release changes.
+
+Cadence
+~~~~~~~
+
+The launch count runs whenever rx_clk runs and ``rx_rst_n`` is high. The framer's window and its rephases do not move
+it, so the transfers are launched every 17,280 rx_clk cycles in every receiver state: in frame, searching, with the
+line all zeros, and with the pattern checker on or off. At each tick a transfer is launched if its previous handshake
+has finished, that is, with its request and its synchronised acknowledge both low. Otherwise the tick passes, and
+the counts go on summing into the next transfer. While the framer is in frame its frame is also 17,280 cycles, so
+each status carries one new J0 byte, one new J1 byte and one new C2 byte, as before.
+
+A transfer stops while its far side does not acknowledge, because its request then stays high. The status stops while
+hclk is stopped or ``hresetn`` is held, and the report while tx_clk is stopped or ``tx_rst_n`` is held. When the far
+side runs again it takes the held transfer, and the launches go on at the first tick after that handshake. A stopped
+rx_clk or a held ``rx_rst_n`` stops both transfers. Counts are dropped only by ``rx_rst_n``.
+
+First transfers after rx_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset synchroniser releases the rx_clk domain at the second rx_clk edge after ``rx_rst_n`` rises at the port, and
+the count then reaches its tick 512 cycles later. The status and report requests therefore rise at the 514th rx_clk
+edge after the release, or at the 515th when the release falls too close to the first edge. The acknowledge
+synchronisers clear with the reset and follow the far side again from the second edge after the release, so each
+first launch also needs the far side's acknowledge low. The hclk side takes the status at the third hclk edge after
+the request, or at the fourth when the first edge comes too soon to take it, and raises ``rx_status_valid`` at the
+same edge. The counters take the status at the next hclk edge and ``DEFECT_RAW`` at the one after. The transmitter
+takes the report at the third or fourth tx_clk edge after the request in the same way.
+
+On an all-zero line the framer's LOS, which the reset clears, is set again at the 324th rx_clk edge after the release,
+before the first launch. Every status after a reset therefore reports the dead line, and a reset does not restart the
+integration of LOS.
+
+A transfer in flight
+~~~~~~~~~~~~~~~~~~~~
+
+``rx_rst_n`` clears a request at once, but not the held copy of the transfer, which has no reset. A transfer whose
+request the far side's first synchroniser stage took before the assertion is delivered whole, two far-side cycles
+after that stage took it, so up to 32 ns (hclk) or 14.5 ns (tx_clk) after the assertion. A transfer
+whose request it had not yet taken is lost with its counts. This can happen only to a request that rose less than two
+far-side cycles before the assertion. The far side's acknowledge is low again at most three far-side cycles after the
+assertion (48 ns at hclk, 21.7 ns at tx_clk). The first launch after the release comes at least 513 rx_clk cycles
+(3.7 us) after the assertion, long after that. A transfer is therefore delivered exactly once or not at all, and a
+status is never mixed from two launches.
+
+Reset bounds
+~~~~~~~~~~~~
+
+The hclk side raises LOS by silence, and clears ``LOCK``, when 15,625 hclk cycles pass without a status, that is when
+two statuses are 15,626 hclk cycles or more apart. The transmitter enters its no-report state, in which it sends
+RDI-L, RDI-P and zero REI and drops its pending REI, when three of its frame starts pass between two reports, which
+needs the reports to be 34,562 tx_clk cycles or more apart. The gap across an ``rx_rst_n`` depends on where the reset
+falls against the launch count and the transmit frame, so a bound is given for each end.
+
+rx_clk runs at 138.24 MHz ±20 ppm. The bounds that must never be crossed are taken at −20 ppm, where an rx_clk cycle
+is longest (7.23394 ns), and those that must always be crossed at +20 ppm (7.23365 ns). tx_clk (7.23380 ns) and hclk
+(16 ns) are taken at their nominal periods. A reset is counted in rx_clk cycles from its assertion to its release at
+the port. The plan derives each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Quantity
+     - Cycles
+     - Time
+     - Condition
+   * - Launch interval
+     - 17,280 rx_clk
+     - 125.00 us (±2.5 ns)
+     - Every receiver state, far side acknowledging
+   * - First status and report request after the release of ``rx_rst_n``
+     - 514th rx_clk edge, or 515th
+     - 3.73 us at most
+     - Far side's acknowledge low
+   * - First status at the hclk side (``rx_status_valid``)
+     - 515 rx_clk + 4 hclk at most
+     - 3.79 us at most
+     - hclk running, ``hresetn`` high
+   * - First report at the transmitter
+     - 515 rx_clk + 4 tx_clk at most
+     - 3.75 us at most
+     - tx_clk running, ``tx_rst_n`` high
+   * - Capture of a transfer in flight after the assertion of ``rx_rst_n``
+     - 2 hclk or 2 tx_clk at most
+     - 32 ns or 14.5 ns
+     - Request taken by the first stage before the assertion
+   * - Far side's acknowledge low after the assertion
+     - 3 hclk or 3 tx_clk at most
+     - 48 ns or 21.7 ns
+     -
+   * - Longest ``rx_rst_n`` that never raises LOS by silence nor the transmitter's no-report state
+     - 16,757 rx_clk
+     - 121.22 us
+     - −20 ppm, any phase
+   * - Shortest ``rx_rst_n`` that always raises LOS by silence
+     - 34,050 rx_clk
+     - 246.31 us
+     - +20 ppm, any phase, so two frame times (34,560 cycles) always do
+   * - Shortest ``rx_rst_n`` that always raises the transmitter's no-report state
+     - 51,329 rx_clk
+     - 371.30 us
+     - +20 ppm, any phase
+   * - Shortest time high after a release that sends a status
+     - 520 rx_clk
+     - 3.76 us
+     - −20 ppm, hclk running
+   * - Framer LOS on an all-zero line after the release
+     - 324th rx_clk edge
+     - 2.34 us
+     - Line all zeros from the release
+
+Between the bounds the outcome depends on the phase. A reset of two frame times raises LOS every time, but the
+transmitter's no-report state only when three of its frame starts fit between the last report before the reset and
+the first after it. When the last report came just before the assertion, that needs a frame start within about 510
+tx_clk cycles after it.
+
+Note that the pointer returns to LOP at every ``rx_rst_n``. Every status and report after a reset therefore carries
+LOP-P and RDI-P until a pointer is taken again, however short the reset, so the transmitter sends RDI-P in G1 after
+every ``rx_rst_n``. The bounds above concern only silence and the no-report state.
+
+Repeated resets
+~~~~~~~~~~~~~~~
+
+Defect integration counts statuses. Each release of ``rx_rst_n`` that is followed by at least 520 rx_clk cycles high
+adds one status, and the count then launches every 17,280 cycles while the reset stays released. When ``rx_rst_n`` is
+pulsed every *Q* rx_clk cycles, with *Q* shorter than a frame time, the hclk side receives one status every *Q*
+cycles. A raw condition that every status carries is then declared after ``INTEGRATION_SET`` x *Q* cycles instead of
+``INTEGRATION_SET`` frame times, and cleared after ``INTEGRATION_CLEAR`` x *Q* cycles, faster by 17,280 / *Q*. For
+example, pulses every 1,000 cycles declare LOP_P after 20,000 x 1,000 cycles, 0.145 s instead of 2.5 s. When
+``rx_rst_n`` stays high for fewer than 520 cycles between pulses, no status is sent and the hclk side raises LOS by
+silence as for a held reset.
+
+Transmit line after tx_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_rst_n`` clears ``line_tx_data`` asynchronously, and the transmitter restarts its frame at row 0, word 0. The
+table counts tx_clk edges from the release at the port. Each row gives the word that ``line_tx_data`` holds from that
+edge to the next. When the release falls too close to the first edge, the reset synchroniser takes it one edge later
+and every word from edge 3 on comes one word later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Word
+     - ``TX_ENABLE`` clear
+     - ``TX_ENABLE`` set
+   * - The word in which the assertion falls
+     - Each bit its old value until it is cleared, then 0
+     - The same
+   * - Every later word while the reset is asserted, and edges 1 to 4
+     - 0
+     - 0
+   * - Edge 5
+     - 0
+     - First pattern word, 00_0000_05FF_FFFF_ABFFh
+   * - Edge 6
+     - A1 in every lane, one word more than the frame holds
+     - Second pattern word
+   * - Edge 7 and later
+     - The restarted frame from row 0, word 0, so the line carries 22 whole A1 words before word 21
+     - The sequence, as in `Line test pattern`_
+
+The restarted frame does not keep the frame position of the one before, so the line carries one frame of the wrong
+length across the reset. A far-end framer then finds its pattern errored at the old position and frames again at
+the new one. A receiver like this design's goes out of frame at the fourth errored frame and frames again as
+`Framing`_ states.
+
 Resets
 ------
 
@@ -709,13 +891,16 @@ transfer in the first cycle after its release is accepted and completed. ``test_
    * - Reset
      - Effect
    * - ``tx_rst_n``
-     - The frame builder restarts at row 0, word 0, with payload fill until the start rule is met again. The read side
-       of the TX FIFO flushes (see below). The REI sums are cleared. The transmitter's status to the hclk side stops,
-       so TX_INACTIVE is raised if the reset lasts two frame times.
+     - The frame builder restarts at row 0, word 0, with payload fill until the start rule is met again. The line
+       words up to the restarted frame are given in `Transmit line after tx_rst_n`_. The read side of the TX FIFO
+       flushes (see below). The REI sums are cleared. The transmitter's status to the hclk side stops, so
+       TX_INACTIVE is raised if the reset lasts two frame times.
    * - ``rx_rst_n``
      - The framer goes out of frame with LOF and LOS clear, the pointer returns to LOP with no valid pointer, and the
-       write side of the RX FIFO flushes. Status to the hclk side and updates to the transmitter stop, so a reset of
-       two frame times raises LOS at the hclk side and RDI-L at the transmitter.
+       write side of the RX FIFO flushes. Status to the hclk side and reports to the transmitter stop. In releases
+       1.0 to 1.3 the first ones come a frame time after the release, so a reset of two frame times raises LOS at
+       the hclk side and RDI-L at the transmitter, and a short one can raise both. Release 1.4 sends them 514 rx_clk
+       cycles after the release, with the bounds of `Reset bounds`_.
    * - ``pcs_rst_n``
      - The PCS gearbox empties and the write side of the TX FIFO and the read side of the RX FIFO flush.
        ``pcs_tx_ready`` and ``pcs_rx_valid`` are low.
@@ -756,3 +941,5 @@ Requests that meet
        at least one synchroniser delay before.
    * - FIFO flush against traffic
      - Words in flight are discarded. Transfers resume only after both sides have finished the flush.
+   * - ``rx_rst_n`` while a receiver status or report is in flight
+     - From release 1.4, delivered exactly once and unmixed, or not at all (see `A transfer in flight`_).

@@ -1086,3 +1086,150 @@ density runs of 1.2 and 1.3 after them. The sign-off runs share the host two at 
 peaked at 21.5 GB at seven jobs and 17.9 GB at five (run 20), so two runs at five jobs each are planned for 36 GB,
 under 40 GB of the host's 47 GB. On this host ``make release`` took 2 h 36 min (run 21), and ``make signoff`` is expected to take as long, so a
 release is started first on a clean clone, with the host otherwise idle.
+
+Release 1.4: receiver transfer cadence
+--------------------------------------
+
+Release 1.4 is the second metal-only change, made on the 1.3 layout. It launches the receiver's status to the hclk
+side and its report to the transmitter from one free-running count of one frame time in place of the framer's frame
+tick, and it states what the transmitter sends after ``tx_rst_n``, whose logic is unchanged. What is seen at the
+ports and registers, with each bound derived below, is specified in the Galibier-WIS interface, Receiver transfer
+cadence.
+
+In 1.3 the frame tick follows the framer's window, which every ``rx_rst_n`` and every rephase restarts. The time between
+two statuses then depends on where in the frame a reset or a rephase falls, and the hclk side's silence rule (two frame
+times) and the transmitter's no-report rule can be reached by a reset of a few cycles.
+
+Function
+~~~~~~~~
+
+The RTL change stands in ``release_1_4/rtl.patch`` on the 1.3 RTL. ``make r14-source`` applies it after the 1.1 and
+1.3 patches to a copy in ``build/galibier_wis_1_4/src``. It adds the unit ``rx_launch_count``, whose tick takes the
+place of ``rx_frame_tick`` in the two launch conditions of ``wis_cdc`` (``status_launch`` and ``report_launch``) and
+in ``rx_pattern_checker``, which loads its held copy with the status.
+
+No rx_clk counter of 1.3 can give the tick. The framer's window is the only one that repeats once a frame, and
+rephases reload it, so the count is new logic. It is a 15-bit shift register with XNOR feedback from bits 14 and 13
+(x\ :sup:`15` + x\ :sup:`14` + 1, a period of 32,767 values), cut to one frame time by a reload. The tick is a register
+of its own, loaded from a decode of the value one shift before the tick value, and in the cycle in which it is high
+the register loads the value 17,279 shifts before the tick value instead of shifting. From the reset the tick is high
+after the 511th edge, so the first request rises at the 512th, and every 17,280 cycles after that.
+
+The flops come from spares, which reset to 0, and all ones is the stuck state of XNOR feedback. The even bits are
+stored inverted, so the reset value of 0 stands for 5555h, and every stage of the shift inverts. Each stage is then a
+single NOR with the tick or NAND with the inverted tick, which also forces the reload value's bit. The constants are
+given in the table.
+
+=====================  ========  =====================================================
+Value                  Stored    Meaning
+=====================  ========  =====================================================
+5555h                  0000h     Reset value
+7FEAh                  2ABFh     Value decoded into the tick, 510 shifts after the reset
+7FD5h                  2A80h     Value while the tick is high, 511 shifts after the reset
+04C6h                  5193h     Reload, 17,279 shifts before 7FD5h
+=====================  ========  =====================================================
+
+The count takes 16 flops, one XOR for the feedback, 15 stage gates, 15 gates and inverters for the decode, one
+inverter for the inverted tick and one buffer that spreads the tick over eight stages, 49 cells. A binary count needs
+as many flops, but its carry chain, built from spares spread over ten clusters, missed setup by 4.4 ns at the slow
+corner. The shift register has no path longer than the decode, six gates deep. ``release_1_4/launch_count_cells.py``
+derives the constants, checks them against the RTL, writes the cell table that the ECO takes its spares for, and
+proves the table equal to the RTL for all 32,768 stored values with the tick low and high.
+
+The wait of 512 cycles has two reasons. The acknowledge synchronisers reset with ``rx_rst_n``, and the far side can
+still take the transfer that the reset cut for up to 48 ns after the assertion (see below). An earlier launch could
+rewrite the held copy while it is taken or raise a request that the far side never sees. The first launch must therefore
+come at least 8 rx_clk edges after the internal release (7 x 7.23 ns = 50.6 ns). And on an all-zero line the framer's
+LOS, which the reset clears, is set again at the 324th rx_clk edge after the release (the two synchroniser edges, the
+zero flag, 320 zero words and the LOS register). A status launched before that would report LOS clear on a dead line and
+restart the hclk side's LOS integration at every short reset.
+
+Figures
+~~~~~~~
+
+The bounds are stated at both ends of the rx_clk tolerance. The Galibier-WIS hand-off sheet, Clocks, gives tx_clk
+and hclk no tolerance, so they are taken at their nominal periods.
+
+==================================  ===================================================================
+Figure                              Value
+==================================  ===================================================================
+rx_clk period *P*                   7.23394 ns at −20 ppm, 7.23365 ns at +20 ppm (138.24 MHz ±20 ppm)
+tx_clk period *P*\ :sub:`tx`        7.23380 ns
+hclk period *H*                     16 ns
+Frame time *T*                      17,280 *P*
+Reset synchroniser                  Releases at the 2nd rx_clk edge, or the 3rd when the release meets
+                                    the 1st
+Launch count                        Tick 512 cycles after the internal release, then every 17,280
+Handshake                           Two synchroniser stages and the capture edge, so the far side takes
+                                    a request at its 3rd edge after it, or its 4th (2 to 4 far-side
+                                    cycles)
+Silence rule                        15,625 hclk cycles without a status, so two statuses 15,626 *H*
+                                    or more apart
+No-report rule                      Three transmit frame starts between two reports, which needs them
+                                    34,562 *P*\ :sub:`tx` or more apart
+==================================  ===================================================================
+
+First transfer
+  The request rises at the 514th rx_clk edge after the release at the port (2 + 512), or the 515th, which is at most
+  515 *P* = 3.73 us at −20 ppm. The status is then seen at most 4 *H* later (3.79 us), and the report at most
+  4 *P*\ :sub:`tx` later (3.75 us). The launch also needs the synchronised acknowledge low, which the acknowledge
+  synchroniser gives from the far side's own value two edges after the release.
+
+A transfer cut by the reset
+  The far side's first stage takes the request at an edge at or before the assertion, the second stage one cycle later,
+  and the capture one cycle after that, at most 2 *H* = 32 ns after the assertion (2 *P*\ :sub:`tx` = 14.5 ns for the
+  report). The request, now low, reaches the second stage at most two cycles after the assertion, and the acknowledge
+  falls one cycle later, at most 3 *H* = 48 ns after it (21.7 ns). This is the 48 ns above, after which the far side is
+  idle. A request is lost only when the first stage did not take it before the assertion. That needs it to have risen
+  less than one far-side cycle before the assertion, or less than two when the first sample is metastable and resolves
+  to 0. The next launch comes at least 513 *P* = 3.71 us after the assertion, so the held copy, which has no reset, is
+  never changed while it is taken.
+
+Longest reset with no silence
+  Across a reset of *R* cycles the gap between two statuses at the hclk side is less than the sum of four terms. The
+  last status delivered before the assertion was launched less than *T* + 2 *H* before it, because a later launch within
+  2 *H* of the assertion can be lost. Then come the reset, 515 *P* to the first request, and less than 2 *H* more
+  far-side latency on the second status than on the first. The gap is therefore less than *R* + 17,795 *P* + 4 *H*, and
+  no silence is raised while *R* *P* ≤ 15,622 *H* − 17,795 *P* = 249,952 − 128,728.0 = 121,224.0 ns. That is 16,757
+  cycles (121.22 us) at −20 ppm. The same sum for the report, against 34,562 *P*\ :sub:`tx`, allows
+  34,558 *P*\ :sub:`tx` − 17,795 *P* = 121,257.5 ns (16,762 cycles), so the status sets the bound. In a zero-delay
+  simulation every first stage takes a request at the first edge and the reset synchroniser always releases at the
+  second edge, so the sum there is *R* + 17,794 *P* + 2 *H*, and the first silence can come at 16,764 cycles.
+
+Shortest reset that always raises them
+  The gap is more than *R* + 513 *P*, because the last status before the assertion is taken at most 2 *H* after it, and
+  the next request rises more than 513 *P* after the release and is taken more than 2 *H* after that. LOS by silence is
+  therefore raised at every phase once *R* *P* + 513 *P* ≥ 15,626 *H* = 250,016 ns, that is from 34,050 cycles at +20
+  ppm (246.31 us), under two frame times. Any 51,840 consecutive tx_clk cycles hold three transmit frame starts, so the
+  no-report state is entered at every phase once *R* *P* + 513 *P* ≥ 51,840 *P*\ :sub:`tx` = 375,000 ns, from 51,329
+  cycles at +20 ppm (371.30 us). When the last report came just before the assertion, a reset of two frame times leaves
+  about 35,070 tx_clk cycles between reports, which hold a third frame start only when the first falls within about 510
+  cycles after that report. Two frame times therefore always raise LOS at the hclk side, but RDI at the transmitter only
+  at some phases.
+
+Repeated resets
+  A release adds a status when ``rx_rst_n`` stays high until the far side has taken the request, 515 *P* + 2 *H* =
+  3,757.5 ns or 520 cycles at −20 ppm. Resets repeated every *Q* cycles, with *Q* under a frame time, give one status
+  every *Q* cycles, so an integration of *N* statuses takes *N* *Q* cycles. With *Q* = 1,000, LOP_P, which every status
+  after a reset carries, is declared after 20,000 x 1,000 x 7.23394 ns = 0.145 s instead of 2.5 s.
+
+The line after tx_rst_n
+  The frame builder reaches the line through five registers: the position, the lane classes, the overhead word, the
+  unscrambled word and the line register. The reset clears the line register at once and resets the position register to
+  row 0, word 0, the same position that the frame counter starts from. The first A1 word is therefore sent twice, at the
+  6th tx_clk edge after the release (from the position register's reset value) and at the 7th (from the counter), with
+  zero words before. The TX enable synchroniser clears with the reset and passes ``TX_ENABLE`` at the 4th edge, so the
+  line register takes the first pattern word at the 5th and the words after edges 3 and 4 are zero. A release that meets
+  the reset synchroniser's first edge shifts every word by one.
+
+Release 1.3 for comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.3 the longest gap between two frame ticks while the framer searches comes from a rephase in the last cycle of a
+frame, 17,279 cycles after the previous tick. It suppresses the tick that was due and loads word 24 of row 0, from
+which the next tick comes 17,257 cycles later. The gap is 17,279 + 17,257 = 34,536 cycles, 249.83 us at −20 ppm,
+0.07% short of the silence rule. With the far-side spread of 2 *H* it reaches 249.86 us, still short of the
+250.016 us that silence needs, so rephases alone never raise LOS. After ``rx_rst_n`` the window restarts at the
+release, and the first request rises at the 17,283rd rx_clk edge after it. The gap across a reset is then up to
+*T* + 2 *H* + *R* + 17,284 *P* + 2 *H* = 34,564 *P* + *R* + 4 *H*, which is two frame times plus the reset
+(250.10 us + *R* at −20 ppm). At some phases even the shortest reset raises LOS and RDI.
