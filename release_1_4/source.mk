@@ -25,3 +25,8 @@ $(R14_SRC)/.patched: $(R14_BUILD)/source.stamp
 	    patch -s -d $(R14_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@touch $@
+
+# Synthesis of the whole 1.4 RTL
+.PHONY: r14-synth
+r14-synth: $(R14_SRC)/.patched
+	$(R14_MAKE) synth

@@ -172,8 +172,10 @@ max = 1013.04
 start = "build/galibier_wis_1_3/eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal4", "Via3", "Metal5", "Via4", "TopVia1", "TopMetal1"]
-except = ["spare_30_flop0", "spare_34_flop0", "spare_41_flop1"]
-reason = "the three spare flops that carry TX_C2 bit 8 join a clock leaf or a net above the leaves of their domain, so they are sinks of the tree that 1.2 did not have"
+except = ["spare_79_flop0", "spare_79_flop1", "spare_87_flop0", "spare_87_flop1", "spare_88_flop1", "spare_90_flop0",
+          "spare_90_flop1", "spare_91_flop0", "spare_91_flop1", "spare_98_flop0", "spare_98_flop1", "spare_99_flop0",
+          "spare_99_flop1", "spare_104_flop0", "spare_108_flop0", "spare_111_flop0"]
+reason = "the 16 spare flops of the launch count join rx_clk leaves, so they are sinks of the tree that 1.3 did not have"
 
 [[goal]]
 figure = "cells_added"
