@@ -214,6 +214,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0; SIGNOFF PASS for all four with the release bars; density open on TM2.c alone
      - as runs 13, 15 and 19
      - as runs 13, 15 and 19
+   * - 22
+     - Release 1.4 metal-only ECO rebuilt on 1.3: 51 spares, 131 nets; ECO self-tests; the kit's extra DRC rules on
+       the 1.3 and 1.4 filled GDS
+     - 1.4: +1.851 ns by the project's timing
+     - 0.0
+     - 1.4: +0.097 ns (fast) by the project's timing
+     - 0 router violations
+     - 0 with the extra rules for 1.3 and 1.4; 1.4 sign-off not run
+     - 1.4: 51 spares in the logic
+     - 1.4: as 1.2
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
