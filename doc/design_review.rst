@@ -7,7 +7,8 @@ come from a second review of the revised plan, and L1 to L6 from a review of the
 scripts, run records and documents. E1 to E5 come from a review of the change request for the line test pattern of
 release 1.1, and P1 to P15 from a review of the plan for that change, made before its design work started. B1 to
 B11 come from a review of the plan for the next base layout, release 1.2, and B12 and M1 to M4 from a review of the
-1.2 sign-off and of the plan for the metal-only change of release 1.3. A run named ``test=...`` is a testbench run
+1.2 sign-off and of the plan for the metal-only change of release 1.3. N1 to N9 come from a review of the plan for
+release 1.4, the receiver transfer cadence. A run named ``test=...`` is a testbench run
 chosen by that plusarg. Each
 of those runs passes on the RTL and, in sign-off's gate-level simulation, on the synthesized and the routed netlist.
 The layout figures come from the whole sign-off runs and the project's own reports on the finished layout.
@@ -435,3 +436,57 @@ The layout figures come from the whole sign-off runs and the project's own repor
        only, so the project's layer comparison is the only check of the fill.
      - Sign-off's frozen check on 1.3 (runs 18 to 20), and ``make r13-gds-compare-test``, in which the comparison
        refuses a GDS with one Metal4 shape moved and one with one Activ fill shape changed
+   * - N1
+     - The first launch after ``rx_rst_n`` can meet the far side's capture of the transfer that the reset cut, so a
+       status is mixed from two, or a short request is never captured.
+     - Serious
+     - The first launch comes 512 rx_clk cycles after the internal release, and only with the synchronised
+       acknowledge low (Galibier-WIS interface, Receiver transfer cadence).
+     - Open. The directed tests with the hclk edge 0.5 to 1 ns and 3.5 to 4 ns before the assertion are not written
+       yet.
+   * - N2
+     - A first status before the framer's LOS returns reports LOS clear on a dead line, so a line card that pulses
+       ``rx_rst_n`` once a second never sees LOS declared.
+     - Serious
+     - The 512-cycle wait covers the framer's LOS, which returns at the 324th edge on an all-zero line.
+     - Open. The dead-line test with a short ``rx_rst_n`` once per stated interval is not written yet.
+   * - N3
+     - The report to the transmitter has the same gap as the status, so a short ``rx_rst_n`` can make the
+       transmitter send RDI and drop its pending REI.
+     - Serious
+     - The report launches from the same count as the status, with the same first launch.
+     - Open. The test with a short ``rx_rst_n`` before a report at each transmit frame phase is not written yet.
+   * - N4
+     - A held ``hresetn`` or a stopped hclk stops the status, and a held ``tx_rst_n`` or a stopped tx_clk the report.
+     - Minor
+     - The interface states it (Galibier-WIS interface, Receiver transfer cadence).
+     - Stated only. No test holds the far side in reset.
+   * - N5
+     - Resets repeated faster than a frame time add one status each, so integrations counted in statuses run faster.
+     - Minor
+     - The interface states that N statuses take N times the reset interval.
+     - Stated only. No test repeats the resets to an integration time.
+   * - N6
+     - Directed pulses placed against the framer tick miss the worst case once the launch count runs free of it.
+     - Minor
+     - The 1.4 tests are placed against the launch count.
+     - Open, with the 1.4 testbench.
+   * - N7
+     - Rephases alone do not reach the silence rule, because the longest gap on 1.3 is 34,536 cycles (249.83 us).
+     - Minor
+     - The plan states the gap (Galibier-WIS plan, Release 1.4: receiver transfer cadence).
+     - Open. The long searches with rephases at every part of a frame are not written yet.
+   * - N8
+     - The extra A1 word after ``tx_rst_n`` appears only with ``TX_ENABLE`` clear, and the line around the reset
+       was not described.
+     - Minor
+     - The interface states the line word by word with ``TX_ENABLE`` clear and set. The transmitter is unchanged.
+     - Open. The word-by-word tests are not written yet.
+   * - N9
+     - No other rx_clk counter repeats once a frame, and an XOR LFSR stays at the spares' reset value of 0.
+     - Minor
+     - The count is a 15-bit LFSR with XNOR feedback, its even bits stored inverted, built from spares by the 1.4
+       ECO stage (run 22).
+     - ``make r14-count-cells`` shows the ECO's cell table equal to the RTL in all 65,536 states, and
+       ``make r14-count-cells-test`` refuses the table with one gate swapped (run 22). The equivalence of the 1.4
+       RTL with the routed 1.4 netlist has not been run on the run 22 build.

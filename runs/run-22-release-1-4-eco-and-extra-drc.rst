@@ -40,6 +40,13 @@ its own fault::
     r14-gds-compare-test: PASS, the Metal4 and Activ fill faults were refused and the same GDS passed
     r14-guard-test: PASS, each of the 8 guards stopped the stage on its own fault
 
+``make r14-count-cells`` found the committed cell table of the launch count equal to the 1.4 RTL in all 65,536
+states, and ``make r14-count-cells-test`` refused the table with one gate swapped::
+
+    launch count cells: the table equals the RTL in all 65536 states, 1 buf, 16 flop, 2 inv, 15 nand, 14 nor, 1 xor
+    launch count cells: FAIL the table differs from the RTL in 32768 of 65536 states
+    r14-count-cells-test: PASS, the swapped gate was refused
+
 Extra DRC rules
 ---------------
 
