@@ -334,7 +334,8 @@ Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
 * The fill's effect on timing is an estimate only (run 20), since the fill is in the GDS alone.
-* The kit's extra DRC rules were not run on the 1.3 GDS.
+* The kit's extra DRC rules were not run before the 1.3 release. Run 22 ran them later on the released 1.3 GDS,
+  and all 862 rules passed.
 * Sign-off's rtl check rests 3 of 46,272 compare points on 20,000 random cycles (``word_errors[3]`` to ``[5]`` of
   the pattern checker), one more than for 1.2 (run 20).
 * The spare reach per type exceeds 150 um in five places around the used clusters (NAND2, NOR2, MUX2, OAI21 and
@@ -353,3 +354,39 @@ Open or not checked
 * As for 1.2, the testbench runs exceed 40 s (54 s in run 20), the SRAMs are black boxes in DRC and LVS, the IR drop holds
   only for feed points at a 100 um pitch on the TopMetal1 straps, capture is timed but not simulated, no test
   patterns are produced, and the macros have no test access.
+
+Release 1.4 (in work)
+---------------------
+
+Release 1.4 launches the receiver's status to the hclk side and its report to the transmitter from one free-running
+count of 17,280 rx_clk cycles, which neither the framer's window nor its rephases move. The first transfers come 512
+rx_clk cycles after the internal release of ``rx_rst_n``. The Galibier-WIS interface, Receiver transfer cadence,
+states the cadence, the bounds around ``rx_rst_n`` and the transmitter's line after ``tx_rst_n``. It is a second
+metal-only ECO, on the 1.3 layout, and it has not been released.
+
+Done so far
+~~~~~~~~~~~
+
+* ``release_1_4/rtl.patch`` adds the count, a 15-bit LFSR with XNOR feedback whose even bits are stored inverted, so
+  the spares' reset value of 0 is a legal state.
+* The ECO stage uses 51 spares and changes 131 nets, 92 of them routed as new branches, on Metal1 to Metal3 and Via1
+  to Via2 only. Every ECO guard passes, and the project's timing is that of 1.3: setup +1.851 ns (func, slow) and
+  hold +0.097 ns (fast). The used spares are listed in ``release_1_4/spares_used.csv`` (run 22).
+* ``make r14-gds-compare`` allows only the changed masks, and its self-test, the guard self-test and the launch
+  count's cell table check pass (run 22).
+* The kit's extra DRC rules found no marker on the 1.4 filled GDS (run 22).
+
+Open or not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The 1.4 testbench change, with the directed tests of review rows N1 to N3 and N6 to N8, does not exist yet. The
+  1.3 run ``test=receive`` fails on the 1.4 RTL, because it expects the first status at the framer tick.
+* The bench, coverage and mutants on 1.4, the whole 1.4 sign-off run with ``--record``, the 1.4 density run and the
+  1.4 fill estimate have not been run.
+* The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21).
+* The two spare buffers that drive ``scan_en`` to the count's flops stand about 290 and 480 um from the mean place
+  of their flops.
+* No proof of the 1.4 RTL against the 1.3 netlist was made. Only the proof against the routed 1.4 netlist is part of
+  the 1.4 checks.
+* The plan says that a reset of two frame times always raises both LOS and RDI-L. On the 1.4 RTL it always raises
+  LOS, but RDI-L only from 51,329 cycles. The interface states the RTL's behaviour.
