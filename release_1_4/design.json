@@ -90,12 +90,18 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=receive",
       "+test=resets",
-      "+test=transmit"
+      "+test=transmit",
+      "+test=reset_in_flight",
+      "+test=reset_bounds",
+      "+test=dead_line",
+      "+test=report_gap",
+      "+test=rephase",
+      "+test=transmit_reset"
     ]
   },
   "spec": "doc/plan.rst",
