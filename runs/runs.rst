@@ -224,6 +224,15 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0 with the extra rules for 1.3 and 1.4; 1.4 sign-off not run
      - 1.4: 51 spares in the logic
      - 1.4: as 1.2
+   * - 23
+     - Release 1.4 testbench: ten runs on the 1.4 RTL, the six new ones also on the 1.3 RTL (five fail there)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not routed
+     - not run
+     - not a layout run
+     - not a layout run
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
