@@ -379,8 +379,9 @@ Done so far
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The 1.4 testbench change, with the directed tests of review rows N1 to N3 and N6 to N8, does not exist yet. The
-  1.3 run ``test=receive`` fails on the 1.4 RTL, because it expects the first status at the framer tick.
+* The 1.4 testbench adds six directed runs, of which five fail on the 1.3 RTL, and moves ``test=receive`` to the
+  1.4 cadence (run 23). Its limits are listed in the run 23 record. The review rows N1 to N9 still show the tests as
+  open.
 * The bench, coverage and mutants on 1.4, the whole 1.4 sign-off run with ``--record``, the 1.4 density run and the
   1.4 fill estimate have not been run.
 * The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21).
