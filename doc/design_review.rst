@@ -442,20 +442,24 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Serious
      - The first launch comes 512 rx_clk cycles after the internal release, and only with the synchronised
        acknowledge low (Galibier-WIS interface, Receiver transfer cadence).
-     - Open. The directed tests with the hclk edge 0.5 to 1 ns and 3.5 to 4 ns before the assertion are not written
-       yet.
+     - ``test=reset_in_flight``: sixteen pulses asserted 0.5 to 1 ns and 3.5 to 4 ns after each hclk edge from the
+       request to the seventh edge, each status checked once and unmixed, and high times of 513 and 520 cycles.
+       It fails on the 1.3 RTL (run 23). The edge-close release and a metastable first stage are not simulated.
    * - N2
      - A first status before the framer's LOS returns reports LOS clear on a dead line, so a line card that pulses
        ``rx_rst_n`` once a second never sees LOS declared.
      - Serious
      - The 512-cycle wait covers the framer's LOS, which returns at the 324th edge on an all-zero line.
-     - Open. The dead-line test with a short ``rx_rst_n`` once per stated interval is not written yet.
+     - ``test=dead_line``: a 3-cycle ``rx_rst_n`` every 1,000 cycles on an all-zero line; every status reports LOS
+       and LOS is declared at the eighth. It fails on the 1.3 RTL (run 23).
    * - N3
      - The report to the transmitter has the same gap as the status, so a short ``rx_rst_n`` can make the
        transmitter send RDI and drop its pending REI.
      - Serious
      - The report launches from the same count as the status, with the same first launch.
-     - Open. The test with a short ``rx_rst_n`` before a report at each transmit frame phase is not written yet.
+     - ``test=report_gap``: a 10-cycle ``rx_rst_n`` just before a launch at three transmit frame phases, with no
+       RDI-L and the REI-P sums equal to the error counters. It fails on the 1.3 RTL only by its late first status,
+       and the report in flight is not checked cycle by cycle (run 23).
    * - N4
      - A held ``hresetn`` or a stopped hclk stops the status, and a held ``tx_rst_n`` or a stopped tx_clk the report.
      - Minor
@@ -470,23 +474,26 @@ The layout figures come from the whole sign-off runs and the project's own repor
      - Directed pulses placed against the framer tick miss the worst case once the launch count runs free of it.
      - Minor
      - The 1.4 tests are placed against the launch count.
-     - Open, with the 1.4 testbench.
+     - The 1.4 testbench keeps its own copy of the launch count and places every pulse against it (run 23).
    * - N7
      - Rephases alone do not reach the silence rule, because the longest gap on 1.3 is 34,536 cycles (249.83 us).
      - Minor
      - The plan states the gap (Galibier-WIS plan, Release 1.4: receiver transfer cadence).
-     - Open. The long searches with rephases at every part of a frame are not written yet.
+     - ``test=rephase``: a search of 13 launch intervals with frames held to arrive at nine points of a frame after a
+       request; every status follows the launch count. It fails on the 1.3 RTL (run 23).
    * - N8
      - The extra A1 word after ``tx_rst_n`` appears only with ``TX_ENABLE`` clear, and the line around the reset
        was not described.
      - Minor
      - The interface states the line word by word with ``TX_ENABLE`` clear and set. The transmitter is unchanged.
-     - Open. The word-by-word tests are not written yet.
+     - ``test=transmit_reset``: the line word by word after ``tx_rst_n`` for 48 words with ``TX_ENABLE`` clear and
+       44 with it set. It passes on 1.3 as well, since the transmitter is unchanged, and a bench copy expecting one
+       word fewer fails it (run 23).
    * - N9
      - No other rx_clk counter repeats once a frame, and an XOR LFSR stays at the spares' reset value of 0.
      - Minor
      - The count is a 15-bit LFSR with XNOR feedback, its even bits stored inverted, built from spares by the 1.4
        ECO stage (run 22).
      - ``make r14-count-cells`` shows the ECO's cell table equal to the RTL in all 65,536 states, and
-       ``make r14-count-cells-test`` refuses the table with one gate swapped (run 22). The equivalence of the 1.4
-       RTL with the routed 1.4 netlist has not been run on the run 22 build.
+       ``make r14-count-cells-test`` refuses the table with one gate swapped (run 22). ``make r14-checks``, with the
+       equivalence of the 1.4 RTL with the routed 1.4 netlist, passed (run 24).
