@@ -90,7 +90,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 36,
+    "seconds": 41,
     "plusargs": [
       "+test=workload",
       "+test=receive",
@@ -101,7 +101,8 @@
       "+test=dead_line",
       "+test=report_gap",
       "+test=rephase",
-      "+test=transmit_reset"
+      "+test=transmit_reset",
+      "+test=trace_gap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,7 @@ R14_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(R14_DESIG
 
 # New runs of the 1.4 testbench that the 1.3 RTL must fail, and the one it must pass because the transmitter is
 # unchanged
-R14_FAIL_ON_1_3 := reset_in_flight reset_bounds dead_line report_gap rephase
+R14_FAIL_ON_1_3 := reset_in_flight reset_bounds dead_line report_gap rephase trace_gap
 R14_PASS_ON_1_3 := transmit_reset
 
 .PHONY: r14-bench r14-tests-on-1-3
