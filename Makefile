@@ -140,14 +140,14 @@ include release_1_4/signoff.mk
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-layout layouts checks-1.0 fill-estimates signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 release-1.4 selftests
 
-# Continuous integration runs the function checks on the RTL of release 1.3 and the flow of release 1.2, the base
-# that 1.3 changes by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
+# Continuous integration runs the function checks on the RTL of release 1.4 and the flow of release 1.2, the base
+# that 1.3 and 1.4 change by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-test-pattern
 
-# Bench, coverage and mutants on the RTL of release 1.3
-ci-function: r13-source
-	signoff run signoff/galibier_wis_1_3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+# Bench, coverage and mutants on the RTL of release 1.4
+ci-function: r14-source
+	signoff run signoff/galibier_wis_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 # Flow of release 1.2 through detailed placement, its checks, equivalence and the early sign-off run
 ci-layout: r12-run test-pattern-source
