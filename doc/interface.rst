@@ -720,6 +720,11 @@ has finished, that is, with its request and its synchronised acknowledge both lo
 the counts go on summing into the next transfer. While the framer is in frame its frame is also 17,280 cycles, so
 each status carries one new J0 byte, one new J1 byte and one new C2 byte, as before.
 
+A pointer change moves J1 against the launch. When a positive justification moves J1 past the launch, one status
+carries no J1 byte, and the trace bytes before and after it stay consecutive. When a change puts two J1 bytes between
+two launches, as a negative justification across the launch or a new pointer can, the status carries only the later
+byte. The message in progress then misses a byte and is not accepted.
+
 A transfer stops while its far side does not acknowledge, because its request then stays high. The status stops while
 hclk is stopped or ``hresetn`` is held, and the report while tx_clk is stopped or ``tx_rst_n`` is held. When the far
 side runs again it takes the held transfer, and the launches go on at the first tick after that handshake. A stopped

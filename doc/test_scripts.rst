@@ -381,6 +381,26 @@ takes them in.
 ``scripts/peak_memory.py`` runs a command and samples the resident memory of its whole process tree, which gives the
 peak of a sign-off run with its tools, not only of its largest process.
 
+Release 1.4 checks
+------------------
+
+``make r14-checks`` runs the 1.3 checks on the second metal-only ECO in ``build/galibier_wis_1_4``, with the used
+spares of both ECOs in ``release_1_4/spares_used.csv``, and proves the 1.4 RTL equal to the routed 1.4 netlist.
+``make r14-gds-compare`` holds the 1.4 GDS to the 1.3 GDS with the same script and masks as 1.3 against 1.2, and
+``make r14-joins`` and ``make r14-spare-reach`` run the join check and the spare reach on the 1.4 layout.
+``make r14-count-cells`` derives the launch count's cell table from the RTL with ``release_1_4/launch_count_cells.py``,
+proves it equal to the RTL in every stored value and at every tick, and compares it with the table that the ECO
+stage builds from.
+
+The self-tests are ``make r14-gds-compare-test`` (a moved Metal4 wire and a shrunk Activ fill square, each refused
+on its own layer), ``make r14-count-cells-test`` (one gate of the table swapped) and ``make r14-guard-test`` (each
+guard of the ECO stage stopped by its own fault). ``make r14-selftests`` runs the three, and ``make selftests``
+takes them in.
+
+``make r14-bench`` runs every run of the 1.4 testbench on the 1.4 RTL, one after another, and ``make
+r14-tests-on-1-3`` runs the new runs on the 1.3 RTL, where all but ``test=transmit_reset`` must fail. ``make
+r14-fill-estimate`` and ``make r14-density`` repeat the 1.3 estimate and density run on 1.4.
+
 Not covered
 -----------
 
