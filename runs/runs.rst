@@ -233,6 +233,17 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - not run
      - not a layout run
      - not a layout run
+   * - 24
+     - Release 1.4 rebuilt and signed off in the working build: ``make r14-checks``, two whole sign-off runs with
+       ``--record`` (the first one mutant short, the second after ``test=trace_gap``), the 1.4 density run and fill
+       estimate
+     - 1.4: +1.901 ns
+     - 0.0
+     - 1.4: +0.081 ns (func, fast)
+     - 0 router violations
+     - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
+     - 1.4: as run 22
+     - 1.4: as 1.2
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

@@ -50,6 +50,23 @@ galibier_wis_1_3,setup_slack_ns,1.90088
 galibier_wis_1_3,synth_cells,57031
 galibier_wis_1_3,timed_endpoints,73593
 galibier_wis_1_3,wire_length_um,4.93716e+06
+galibier_wis_1_4,bench_rx_line_mbps,9953.28
+galibier_wis_1_4,bench_rx_payload_mbps,9584.64
+galibier_wis_1_4,bench_tx_line_mbps,9953.28
+galibier_wis_1_4,bench_tx_payload_mbps,9584.64
+galibier_wis_1_4,cell_area_um2,1.51779e+06
+galibier_wis_1_4,core_area_um2,3.98242e+06
+galibier_wis_1_4,die_area_um2,4.05832e+06
+galibier_wis_1_4,excepted_endpoints,1014
+galibier_wis_1_4,exceptions,14
+galibier_wis_1_4,hold_slack_ns,0.081038
+galibier_wis_1_4,max_delays_ns,7.233
+galibier_wis_1_4,period_ns,7.233
+galibier_wis_1_4,power_mw,110.956
+galibier_wis_1_4,setup_slack_ns,1.90055
+galibier_wis_1_4,synth_cells,57016
+galibier_wis_1_4,timed_endpoints,73673
+galibier_wis_1_4,wire_length_um,4.95377e+06
 galibier_wis_test_pattern,bench_rx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_rx_payload_mbps,9584.64
 galibier_wis_test_pattern,bench_tx_line_mbps,9953.28
