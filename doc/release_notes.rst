@@ -4,7 +4,8 @@ Galibier-WIS release notes
 Galibier-WIS has four releases on the 1.0 outline, pins and pin order. Release 1.0 is the first layout. Release 1.1
 adds the line test pattern to it as a functional ECO. Release 1.2 lays out the 1.1 function again, with spare cells,
 as the base layout of the chip's next tape-out, and release 1.3 makes the chip team's second change request from
-those spares in metal alone. The figures of all four against the specification's targets are in the README, under
+those spares in metal alone. Release 1.4, signed off but not yet released, changes the receiver's transfer cadence as
+a second metal-only ECO on 1.3. The figures of all five against the specification's targets are in the README, under
 Targets and results, with the runs behind them. The review rows named below are rows of the Galibier-WIS design
 review.
 
@@ -355,39 +356,98 @@ Open or not checked
   only for feed points at a 100 um pitch on the TopMetal1 straps, capture is timed but not simulated, no test
   patterns are produced, and the macros have no test access.
 
-Release 1.4 (in work)
----------------------
+Release 1.4 (signed off, not released)
+--------------------------------------
 
 Release 1.4 launches the receiver's status to the hclk side and its report to the transmitter from one free-running
 count of 17,280 rx_clk cycles, which neither the framer's window nor its rephases move. The first transfers come 512
-rx_clk cycles after the internal release of ``rx_rst_n``. The Galibier-WIS interface, Receiver transfer cadence,
-states the cadence, the bounds around ``rx_rst_n`` and the transmitter's line after ``tx_rst_n``. It is a second
-metal-only ECO, on the 1.3 layout, and it has not been released.
+rx_clk cycles after the internal release of ``rx_rst_n``, so a short reset no longer leaves a frame time without a
+status or a report. The Galibier-WIS interface, Receiver transfer cadence, states the cadence, the bounds around
+``rx_rst_n`` and the transmitter's line after ``tx_rst_n``. It is a second metal-only ECO, on the 1.3 layout, and it
+changes only the Metal1, Via1, Metal2, Via2 and Metal3 masks. The picture shows the used spares and the new wires over
+the 1.3 layout.
 
-Done so far
-~~~~~~~~~~~
+.. image:: ../runs/layout_1_4.png
+   :width: 800
+
+Release 1.4 gave SIGNOFF PASS in the working build (run 24, commit f7983c9). ``make release`` has not run with it,
+so it has no release commit yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Goal
+     - Limit
+     - 1.4 (runs 22 and 24)
+   * - ECO cells added, removed, moved
+     - goal of the 1.4 ECO
+     - 0, 0, 0 and none resized (goal 0)
+   * - ECO nets routed again
+     - goal of the 1.4 ECO
+     - 131 (goal at most 200), 92 of them with new branches
+   * - ECO spares
+     - at most 80
+     - 51, unused 1.2 spares only
+   * - Abstract and pin table
+     - equal to 1.3's
+     - equal to 1.3's, byte for byte
+   * - Spare cells within reach of every standard cell
+     - at most 150 um (Manhattan)
+     - per type to an unused spare: 13 places over 150 um, up to 317.6 um (OAI21)
+   * - Load on each ``B_DOUT`` pin, slow
+     - at most 32 fF
+     - 12.02 fF
+   * - Metal density
+     - the kit's density rules
+     - density run: every rule but TM2.c passes, the 800 um windows included (run 24)
+   * - Slack with the fill's capacitance, an estimate
+     - setup and hold at least 0
+     - setup +1.859 to about +0.539 ns (func, slow), hold +0.094 to about +0.051 ns (shift, fast), run 24
+
+Build and checks
+~~~~~~~~~~~~~~~~
 
 * ``release_1_4/rtl.patch`` adds the count, a 15-bit LFSR with XNOR feedback whose even bits are stored inverted, so
-  the spares' reset value of 0 is a legal state.
-* The ECO stage uses 51 spares and changes 131 nets, 92 of them routed as new branches, on Metal1 to Metal3 and Via1
-  to Via2 only. Every ECO guard passes, and the project's timing is that of 1.3: setup +1.851 ns (func, slow) and
-  hold +0.097 ns (fast). The used spares are listed in ``release_1_4/spares_used.csv`` (run 22).
-* ``make r14-gds-compare`` allows only the changed masks, and its self-test, the guard self-test and the launch
-  count's cell table check pass (run 22).
+  the spares' reset value of 0 is a legal state. ``make r14-count-cells`` proves the ECO's cell table equal to the
+  RTL in all 65,536 states.
+* ``release_1_4/tb.patch`` adds seven runs to the 1.3 testbench, placed against the bench's own copy of the launch
+  count, and moves a check of ``test=receive`` to the 1.4 cadence. Six of the seven fail on the 1.3 RTL, and
+  ``test=transmit_reset`` passes there because the transmitter is unchanged (runs 23 and 24). On the 1.4 RTL the
+  testbench passes, lines and branches are covered to 99.2% and 97.8%, and 26 of 30 mutants (20 of 20 control) are
+  caught. CI runs the function checks on the 1.4 RTL.
+* The ECO stage uses 51 spares, listed with the 16 of 1.3 in ``release_1_4/spares_used.csv``, and changes 131 nets on
+  Metal1 to Metal3 and Via1 to Via2 only. Every guard passes (run 22).
+* ``make r14-gds-compare`` finds 34 of 41 GDS layers and datatypes, fill included, equal to those of 1.3. Only
+  Metal1, Via1, Metal2 (with its fill), Via2 and Metal3 (with its fill) differ.
+* The whole sign-off run (run 24) gave SIGNOFF PASS with 31 checks passed: setup +1.901 ns (func, slow), hold
+  +0.081 ns (func, fast), clock slew 80.90 ps, IR drop 0.090% on VDD and 0.080% on VSS, 111.0 mW, every one of the
+  72,223 loaded nets extracted whole at all three corners, the frozen check of the held layers, equiv, crossings,
+  LVS and the main DRC rules. ``make r14-checks`` passed, with the proof of the 1.4 RTL against the routed 1.4
+  netlist, and the 1.4 self-tests passed (runs 22 and 24).
 * The kit's extra DRC rules found no marker on the 1.4 filled GDS (run 22).
+
+Closed review rows
+~~~~~~~~~~~~~~~~~~
+
+N1 to N9 in the design review come from the review of the plan for 1.4. N4 and N5 are stated in the interface and
+have no test. The others have the tests or runs that the review table names.
 
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The 1.4 testbench adds six directed runs, of which five fail on the 1.3 RTL, and moves ``test=receive`` to the
-  1.4 cadence (run 23). Its limits are listed in the run 23 record. The review rows N1 to N9 still show the tests as
-  open.
-* The bench, coverage and mutants on 1.4, the whole 1.4 sign-off run with ``--record``, the 1.4 density run and the
-  1.4 fill estimate have not been run.
-* The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21).
+* ``make release`` has not run with 1.4, so its release bars and release commit are open.
+* The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21), listed by ``make r14-spare-reach``.
 * The two spare buffers that drive ``scan_en`` to the count's flops stand about 290 and 480 um from the mean place
   of their flops.
+* With the fill's capacitance the worst setup path ends at a flop of the count and loses 1.320 ns, against 0.696 ns
+  in 1.3, an estimate only.
 * No proof of the 1.4 RTL against the 1.3 netlist was made. Only the proof against the routed 1.4 netlist is part of
   the 1.4 checks.
 * The plan says that a reset of two frame times always raises both LOS and RDI-L. On the 1.4 RTL it always raises
   LOS, but RDI-L only from 51,329 cycles. The interface states the RTL's behaviour.
+* A pointer change that puts two J1 bytes between two launches drops the earlier byte. The interface states it, and
+  no run tests it.
+* The testbench leaves the report's latency and the report in flight at ``rx_rst_n`` unchecked cycle by cycle, does
+  not judge RDI-L after 16,800 and 34,050 cycles, and cannot release a reset close to a clock edge (run 23).
+* The testbench runs take 60 s in sign-off (run 24), over the 40 s.
