@@ -235,11 +235,12 @@ checks-1.0:
 
 # Sign-off runs share the host two at a time. A whole run with its tools peaked at 21.5 GB at seven jobs and at
 # 17.9 GB at five (run 20), so two at five jobs each plan for 36 GB, under 40 GB of the host's 47 GB. The density
-# runs of 1.2, 1.3 and 1.4 follow the five whole runs.
+# runs of 1.2, 1.3 and 1.4 follow the five whole runs. A release takes the longest runs first, so that the pairs end
+# close together.
 SIGNOFF_PAIR_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-1.0 test-pattern-signoff r12-signoff r13-signoff r14-signoff r12-density r13-density r14-density
-RELEASE_RUNS := release-1.0 release-test-pattern release-1.2 release-1.3 release-1.4 r12-density r13-density r14-density
+RELEASE_RUNS := release-1.4 release-1.3 release-test-pattern release-1.2 release-1.0 r14-density r13-density r12-density
 
 # The plain sign-off runs of every layout. SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv, as is
 # done in the working build before a release.
