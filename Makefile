@@ -145,9 +145,10 @@ SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-test-pattern
 
-# Bench, coverage and mutants on the RTL of release 1.4
+# Bench, coverage and mutants on the RTL of release 1.4. The mutants outlast the layout part, so they take twelve jobs.
+CI_FUNCTION_JOBS ?= 12
 ci-function: r14-source
-	signoff run signoff/galibier_wis_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/galibier_wis_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_JOBS)
 
 # Flow of release 1.2 through detailed placement, its checks, equivalence and the early sign-off run
 ci-layout: r12-run test-pattern-source
