@@ -145,7 +145,13 @@ CI dry run
 ----------
 
 ``.ci/run`` on a clean clone of f7983c9 with an empty HOME, with ``make ci`` now running the 1.4 bench, coverage and
-mutants, exited 0 in 17 min 30 s at low priority beside the second whole run. Its mutation check caught 26 of 30.
+mutants, exited 0 in 17 min 30 s at low priority beside the second whole run. Its mutation check caught 26 of 30. On the
+otherwise idle host a dry run of a8e88fa took 20 min 30 s, because the mutants ran on at eight jobs for 16 minutes
+after the layout part had ended. With twelve jobs for the function checks (ac9c55d) the dry run took 11 min 41 s::
+
+    PASS  bench        18 of 18 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  mutants      2 of 2 items passed, 697 s
 
 What was not run or checked
 ---------------------------
