@@ -370,8 +370,8 @@ the 1.3 layout.
 .. image:: ../runs/layout_1_4.png
    :width: 800
 
-Release 1.4 gave SIGNOFF PASS in the working build (run 24, commit f7983c9). ``make release`` has not run with it,
-so it has no release commit yet.
+Release 1.4 gave SIGNOFF PASS in the working build (run 24, commit f7983c9), and SIGNOFF PASS with its release bars
+in a ``make release`` that was stopped before its end (run 25, commit ac9c55d). It has no release commit yet.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +436,8 @@ have no test. The others have the tests or runs that the review table names.
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* ``make release`` has not run with 1.4, so its release bars and release commit are open.
+* A whole ``make release`` with 1.4 and the release commit are open. Run 25 passed the release bars of 1.4 but was
+  stopped before the 1.0 bars and the density runs.
 * The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21), listed by ``make r14-spare-reach``.
 * The two spare buffers that drive ``scan_en`` to the count's flops stand about 290 and 480 um from the mean place
   of their flops.

@@ -244,6 +244,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
      - 1.4: as run 22
      - 1.4: as 1.2
+   * - 25
+     - ``make release`` on a clean clone of ac9c55d, stopped before its end: the five layouts with every project
+       check, the release bars of 1.4, 1.3, 1.1 and 1.2
+     - 1.4 and 1.3: +1.901 ns
+     - 0.0
+     - 1.4 and 1.3: +0.081 ns
+     - 0
+     - 0; SIGNOFF PASS with the release bars for the releases run
+     - as runs 13, 15, 19 and 22
+     - as runs 13, 15, 19 and 22
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.
