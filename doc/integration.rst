@@ -210,8 +210,9 @@ shows. The Galibier-WIS interface, Resets, gives the full behaviour. ``test_mode
      - rx_clk
      - Puts the framer out of frame with LOF and LOS clear and the pointer in LOP, and flushes the RX FIFO write side
      - ``pcs_rx_valid`` low until the flush ends, and LOS at the AHB side and RDI-L on the line once held long
-       enough. In release 1.4 a reset of up to 16,757 rx_clk cycles raises neither, 34,050 always raise LOS and
-       51,329 always raise RDI-L (Galibier-WIS interface, Receiver transfer cadence)
+       enough. From release 1.4 a reset of up to 16,757 rx_clk cycles raises neither, 34,050 always raise LOS, 51,329
+       always raise the transmitter's no-report state and 59,050 always send RDI-L in K2 (Galibier-WIS interface,
+       Reset bounds)
    * - ``pcs_rst_n``
      - pcs_clk
      - Empties the PCS gearbox and flushes the TX FIFO write side and the RX FIFO read side

@@ -218,6 +218,12 @@ receiver's pointer is in AIS-P or LOP-P. When no update arrives from the receive
 of its frame starts), for example because rx_clk has stopped or rx_rst_n is held, the transmitter sends RDI-L, RDI-P
 and zero counts until updates return, and drops its pending sums.
 
+Each of these bytes takes the transmitter's state a few tx_clk cycles before it is sent. K2 (row 4, word 42) takes
+RDI-L and the no-report state as they stand while ``line_tx_data`` carries word 38 of row 4, four words earlier. G1
+(row 3, word 64) and M1 (row 8, word 21) take the no-report state, RDI-P in G1 and their pending sums five words
+earlier, while word 59 of row 3 and word 16 of row 8 are sent. A report that the transmitter takes at a tx_clk edge
+changes RDI-L, RDI-P and the no-report state at the next edge and the pending sums at the edge after that.
+
 Transmit
 --------
 
@@ -261,15 +267,17 @@ pointer is taken after three consecutive identical values, or at once with NDF (
 and decrements are taken on a majority of three of the five I or D bits, when the pointer was steady for the three
 frames before. A negative justification carries SPE bytes in the 192 H3 bytes. A positive justification leaves the 192
 bytes after H3 empty. Three all-ones frames enter AIS. Eight consecutive invalid pointers or eight NDF enables enter LOP.
+However a new pointer is taken, the envelope bytes keep the alignment of the old pointer until the J1 of the new one.
 
 Payload
 ~~~~~~~
 
-While in frame and in NORM, every payload byte of the SPE is written to the RX FIFO in order, and each complete group
-of 16 bytes leaves on ``pcs_rx_data`` as one word. Payload bytes are those of SPE columns 64 to 16,703, so path
-overhead, fixed stuff and justification stuff are removed. When framing or the pointer is lost, writing stops at once
-and the partial group is dropped. A word that the RX FIFO cannot take because it is flushing or full is dropped and
-counted as an RX overflow.
+While in frame and in NORM, every payload byte of the SPE is written to the RX FIFO in order, and each complete group of
+16 bytes leaves on ``pcs_rx_data`` as one word. Payload bytes are those of SPE columns 64 to 16,703, so path overhead,
+fixed stuff and justification stuff are removed. After NORM is entered, writing starts at the J1 of the next SPE, so the
+rest of the SPE in progress is not written (at pointer 522 its rows 3 to 8, 99,840 payload bytes). When framing or the
+pointer is lost, writing stops at once and the partial group is dropped. A word that the RX FIFO cannot take because it
+is flushing or full is dropped and counted as an RX overflow.
 
 Registers
 ---------
@@ -423,8 +431,12 @@ registers.
 
 The counters are of access type WC: a write of any value clears the counter. An increment that arrives at the same
 clock edge as the clearing write is kept, so the counter then holds that increment. An increment that arrives at the
-edge where a read samples the counter is not in the data returned, and is seen by the next read. No increment is ever
-lost.
+edge where a read samples the counter is not in the data returned, and is seen by the next read. Below saturation no
+increment is lost at the hclk side. The counts reach it as sums since the last transfer, which saturate at 255 for
+``B1_ERRORS``, ``B3_ERRORS``, ``REI_P`` and ``TX_UNDERFLOWS``, at 15 for ``POINTER_INCREMENTS``,
+``POINTER_DECREMENTS``, ``NDF_EVENTS`` and ``OOF_EVENTS``, and at 65,535 for ``B2_ERRORS``, ``REI_L`` and
+``RX_OVERFLOWS``. One frame time never brings that many, so only a handshake stalled with hclk stopped or ``hresetn``
+held can exceed a limit, for example for more than 42 frames of 1,536 B2 errors.
 
 .. list-table:: Defect bits of DEFECT_RAW, DEFECT_DECLARED and DEFECT_STICKY
    :header-rows: 1
@@ -470,26 +482,34 @@ lost.
      - TX_INACTIVE
      - No transmit status for two frame times (raw and sticky only)
 
-A trace message is 16 bytes, one a frame, and starts at the byte whose bit 7 is set. It is accepted when the same 16
-bytes arrive in three consecutive messages. Frames out of frame give no trace byte, and the bytes taken before and
-after them are treated as consecutive, so a message that an OOF cuts short is not a whole message. C2 is accepted
-after five consecutive frames with the same value. PLM_P,
-TIM_L and TIM_P are compared at every receiver status, so a change of an expected value takes effect at the next frame.
+A trace message is 16 bytes, one a frame, starts at the byte whose bit 7 is set and is complete at its 16th byte. It is
+accepted when the same 16 bytes arrive in three consecutive messages, at the 16th byte of the third. Frames out of frame
+give no trace byte, and the bytes taken before and after them are treated as consecutive, so a message that an OOF cuts
+short is not a whole message. C2 is accepted after five consecutive frames with the same value. PLM_P, TIM_L and TIM_P
+are compared at every receiver status, against the accepted values that already include the trace and label bytes of
+that status, so a change of an expected value takes effect at the next frame.
 
-A defect is declared after its raw condition has been present in ``INTEGRATION_SET`` consecutive receiver statuses
-(one a frame time) and cleared after ``INTEGRATION_CLEAR`` consecutive statuses without it. A value of 0 acts as 1.
-From release 1.4 each release of ``rx_rst_n`` adds one status, so resets repeated faster than a frame time shorten
-both times (see `Repeated resets`_).
+A defect is declared after its raw condition has been present in ``INTEGRATION_SET`` consecutive receiver statuses (one
+a frame time) and cleared after ``INTEGRATION_CLEAR`` consecutive statuses without it. A value of 0 acts as 1. While no
+status arrives, the hclk side stands in for one when 15,625 hclk cycles have passed without a status, and then every
+7,813 and 7,812 cycles in turn (one frame time, 7,812.5 cycles on average). Each stand-in has LOS set and the other raw
+defects of the last status, and compares PLM_P, TIM_L and TIM_P again. From release 1.4 each release of ``rx_rst_n``
+adds one status, so resets repeated faster than a frame time shorten both times (see `Repeated resets`_).
 
 Transmit configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake that repeats without a
-pause. Each transfer carries the values that stood when it started, and the transmitter takes it at its next frame
-start, after which the next transfer starts. A write therefore goes out from the first or the second frame start after
-it, and never changes a frame in progress. A trace change can send one message that mixes old and new bytes, which the
-far end's acceptance rule ignores. After ``tx_rst_n`` the transmitter starts from the reset values and takes the
-current copy before its first J0, J1 or C2 byte. After ``hresetn`` the reset values are sent in the same way.
+``TX_C2``, ``TX_J0_TRACE`` and ``TX_J1_TRACE`` reach the transmitter through a handshake that repeats without a pause.
+Each transfer carries the values that stood when it started, and the transmitter takes it at its next frame start, after
+which the next transfer starts. A write therefore goes out from the first or the second frame start after it, and never
+changes a frame in progress. This holds while hclk runs and ``hresetn`` is high, because each transfer is started on
+hclk. A trace change can send one message that mixes old and new bytes, which the far end's acceptance rule ignores.
+After ``tx_rst_n`` the transmitter starts from the reset values and, before its first J0, J1 or C2 byte, takes the
+transfer held across the reset, with the values that stood when that transfer started. The registers as they stand at
+the release go out with the next transfer, from the second frame start after the release. A write of ``TX_C2`` made
+while ``tx_rst_n`` is held from power-up therefore first goes out in the second frame after the release, and the first
+frame carries C2 1Ah. After ``hresetn`` the reset values go out from the first or the second frame start after its
+release.
 
 Line test pattern
 -----------------
@@ -559,7 +579,7 @@ equal, is errored. It clears the lock and starts the 16 words again. A lock that
 lock, which the next receiver status reports. Clearing ``RX_ENABLE`` or asserting ``rx_rst_n`` clears the lock
 without a loss of lock. The hclk side sees the lock of the last receiver status. When no receiver status has arrived
 for two frame times (the condition that raises LOS), ``LOCK`` reads 0, and if it read 1 before, ``LOSS_OF_LOCK`` is
-set.
+set one hclk cycle later (see `Reset bounds`_), so one read can return ``LOCK`` 0 with ``LOSS_OF_LOCK`` still 0.
 
 Registers
 ~~~~~~~~~
@@ -643,8 +663,8 @@ not cover the B1 byte, count nothing from it. While the bit is 0, B1 is sent as 
 
 The bit reaches the transmitter with the C2 byte in the same transfer of the transmit configuration: it is held at
 hclk, taken by the transmitter at its next frame start, and taken again at once after a ``tx_rst_n`` release, before
-the first B1 byte. A write of bit 8 therefore takes effect from the first or the second transmit frame start after
-the write, for the whole of that frame, and never changes a frame in progress. The B1 byte of a frame is either
+the first B1 byte. While hclk runs and ``hresetn`` is high, a write of bit 8 therefore takes effect from the first or
+the second transmit frame start after the write, for the whole of that frame, and never changes a frame in progress. The B1 byte of a frame is either
 inverted or not, as the copy stood at that frame's start.
 
 The line test pattern replaces the whole line word (see `Line test pattern`_), so the insertion has no effect while
@@ -690,9 +710,9 @@ Resets
        1Ah in bits 7 to 0. A write in that cycle is taken. The transmitter keeps the copy it holds until it takes the
        reset configuration, as for C2 (see `Transmit configuration`_), and inserts until then.
    * - ``tx_rst_n``
-     - The transmitter's copy returns to 0. After the release the transmitter takes the current configuration
-       before its first B1 byte, so the first frame after the reset is already inserted if bit 8 is set. The register
-       bit is unchanged.
+     - The transmitter's copy returns to 0. After the release the transmitter takes the transfer held across the
+       reset before its first B1 byte (see `Transmit configuration`_), so the first frame after the reset is inserted
+       if bit 8 was set when that transfer started. The register bit is unchanged.
    * - ``rx_rst_n``
      - None on the bit or the insertion. The receiver stops counting while in reset and counts one B1 error a frame
        again once it is back in frame.
@@ -714,11 +734,14 @@ Cadence
 ~~~~~~~
 
 The launch count runs whenever rx_clk runs and ``rx_rst_n`` is high. The framer's window and its rephases do not move
-it, so the transfers are launched every 17,280 rx_clk cycles in every receiver state: in frame, searching, with the
-line all zeros, and with the pattern checker on or off. At each tick a transfer is launched if its previous handshake
-has finished, that is, with its request and its synchronised acknowledge both low. Otherwise the tick passes, and
-the counts go on summing into the next transfer. While the framer is in frame its frame is also 17,280 cycles, so
-each status carries one new J0 byte, one new J1 byte and one new C2 byte, as before.
+it, so the transfers are launched every 17,280 rx_clk cycles in every receiver state: in frame, searching, with the line
+all zeros, and with the pattern checker on or off. At each tick a transfer is launched if its previous handshake has
+finished, that is, with its request and its synchronised acknowledge both low. Otherwise the tick passes, and the counts
+go on summing into the next transfer. An event or a BIP or REI count goes with a transfer when it reaches the crossing
+at least one rx_clk cycle before the cycle that ends at the launch edge, the edge at which the request rises. A pattern
+word goes with a status when it is sampled from ``line_rx_data`` at least four edges before the launch edge. Later ones
+go with the next transfer. While the framer is in frame its frame is also 17,280 cycles, so each status carries one new
+J0 byte, one new J1 byte and one new C2 byte, as before.
 
 A pointer change moves J1 against the launch. When a positive justification moves J1 past the launch, one status
 carries no J1 byte, and the trace bytes before and after it stay consecutive. When a change puts two J1 bytes between
@@ -728,7 +751,8 @@ byte. The message in progress then misses a byte and is not accepted.
 A transfer stops while its far side does not acknowledge, because its request then stays high. The status stops while
 hclk is stopped or ``hresetn`` is held, and the report while tx_clk is stopped or ``tx_rst_n`` is held. When the far
 side runs again it takes the held transfer, and the launches go on at the first tick after that handshake. A stopped
-rx_clk or a held ``rx_rst_n`` stops both transfers. Counts are dropped only by ``rx_rst_n``.
+rx_clk or a held ``rx_rst_n`` stops both transfers. Counts are kept across a stall up to the sum limits given with
+the counters, and they are dropped only by ``rx_rst_n``, or for the underflows by ``tx_rst_n``.
 
 First transfers after rx_rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,10 +786,12 @@ Reset bounds
 ~~~~~~~~~~~~
 
 The hclk side raises LOS by silence, and clears ``LOCK``, when 15,625 hclk cycles pass without a status, that is when
-two statuses are 15,626 hclk cycles or more apart. The transmitter enters its no-report state, in which it sends
-RDI-L, RDI-P and zero REI and drops its pending REI, when three of its frame starts pass between two reports, which
-needs the reports to be 34,562 tx_clk cycles or more apart. The gap across an ``rx_rst_n`` depends on where the reset
-falls against the launch count and the transmit frame, so a bound is given for each end.
+two statuses are 15,626 hclk cycles or more apart. ``LOCK`` then falls at the 15,626th hclk edge after the edge that
+took the last status, and ``LOSS_OF_LOCK`` and LOS in ``DEFECT_RAW`` rise at the next edge. The transmitter enters its
+no-report state, in which it sends RDI-L, RDI-P and zero REI and drops its pending REI, when three of its frame starts
+pass between two reports, which needs the reports to be 34,562 tx_clk cycles or more apart. The gap across an
+``rx_rst_n`` depends on where the reset falls against the launch count and the transmit frame, so a bound is given for
+each end.
 
 rx_clk runs at 138.24 MHz ±20 ppm. The bounds that must never be crossed are taken at −20 ppm, where an rx_clk cycle
 is longest (7.23394 ns), and those that must always be crossed at +20 ppm (7.23365 ns). tx_clk (7.23380 ns) and hclk
@@ -816,6 +842,10 @@ the port. The plan derives each figure.
      - 51,329 rx_clk
      - 371.30 us
      - +20 ppm, any phase
+   * - Shortest ``rx_rst_n`` that always sends RDI-L in K2
+     - 59,050 rx_clk
+     - 427.15 us
+     - +20 ppm, any phase
    * - Shortest time high after a release that sends a status
      - 520 rx_clk
      - 3.76 us
@@ -828,7 +858,9 @@ the port. The plan derives each figure.
 Between the bounds the outcome depends on the phase. A reset of two frame times raises LOS every time, but the
 transmitter's no-report state only when three of its frame starts fit between the last report before the reset and
 the first after it. When the last report came just before the assertion, that needs a frame start within about 510
-tx_clk cycles after it.
+tx_clk cycles after it. The no-report state can also begin at a frame start and end before that frame's K2 byte
+takes it, so a reset of 51,329 cycles raises the state but RDI-L reaches the line at every phase only from 59,050
+cycles.
 
 Note that the pointer returns to LOP at every ``rx_rst_n``. Every status and report after a reset therefore carries
 LOP-P and RDI-P until a pointer is taken again, however short the reset, so the transmitter sends RDI-P in G1 after
@@ -877,10 +909,11 @@ and every word from edge 3 on comes one word later.
      - The restarted frame from row 0, word 0, so the line carries 22 whole A1 words before word 21
      - The sequence, as in `Line test pattern`_
 
-The restarted frame does not keep the frame position of the one before, so the line carries one frame of the wrong
-length across the reset. A far-end framer then finds its pattern errored at the old position and frames again at
-the new one. A receiver like this design's goes out of frame at the fourth errored frame and frames again as
-`Framing`_ states.
+The B1 byte of the restarted frame covers no word (00h), and that of the next frame covers the restarted frame and also
+the words of edges 1 to 6. The restarted frame does not keep the frame position of the one before, so the line carries
+one frame of the wrong length across the reset. A far-end framer then finds its pattern errored at the old position and
+frames again at the new one. A receiver like this design's goes out of frame at the fourth errored frame and frames
+again as `Framing`_ states.
 
 Resets
 ------
@@ -896,10 +929,10 @@ transfer in the first cycle after its release is accepted and completed. ``test_
    * - Reset
      - Effect
    * - ``tx_rst_n``
-     - The frame builder restarts at row 0, word 0, with payload fill until the start rule is met again. The line
-       words up to the restarted frame are given in `Transmit line after tx_rst_n`_. The read side of the TX FIFO
-       flushes (see below). The REI sums are cleared. The transmitter's status to the hclk side stops, so
-       TX_INACTIVE is raised if the reset lasts two frame times.
+     - The frame builder restarts at row 0, word 0, with payload fill until the start rule is met again. The line words
+       up to the restarted frame are given in `Transmit line after tx_rst_n`_. The read side of the TX FIFO flushes (see
+       below). The REI sums are cleared, and the underflows not yet sent to the hclk side are dropped. The transmitter's
+       status to the hclk side stops, so TX_INACTIVE is raised if the reset lasts two frame times.
    * - ``rx_rst_n``
      - The framer goes out of frame with LOF and LOS clear, the pointer returns to LOP with no valid pointer, and the
        write side of the RX FIFO flushes. Status to the hclk side and reports to the transmitter stop. In releases
@@ -919,8 +952,10 @@ FIFO flush
 A reset of either side of a FIFO, however short, sets a flushing flag on that side. Only the synchronised acknowledge of
 the other side clears it. While either side is flushing, the reader sees the FIFO empty, the writer sees it full, both
 pointers return to zero and the data in the FIFO are discarded. ``pcs_tx_ready`` and ``pcs_rx_valid`` stay low until
-both sides are out of reset and the flush is done. A TX flush in mid-row leads to an underflow and a restart by the
-payload start rule.
+both sides are out of reset and the flush is done. A flush of either side of the TX FIFO also empties the PCS
+gearbox, so the stream resumes with the first transfer taken after the flush. ``pcs_tx_ready`` falls one pcs_clk cycle
+after a flush begins, and a transfer taken in that cycle is dropped with the gearbox's partial word. A TX flush in mid-row leads to an
+underflow and a restart by the payload start rule.
 
 Requests that meet
 ------------------

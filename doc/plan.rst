@@ -321,10 +321,11 @@ hclk       16.0         0.48 / 0.05            west                AHB slave, re
 scan_clk   40.0         1.2 / 0.05             south centre        every register, through the muxes
 =========  ===========  =====================  ==================  ==================================
 
-The rx_clk period is that of 138.24 MHz + 20 ppm, which rounds to the same 7.233 ns. The uncertainty is given as
-setup / hold. Setup is 3% of the period and hold is 50 ps. Once clocks are propagated these cover jitter and margin only. Before CTS
-the constraints add a skew estimate of 0.3 ns to setup and 0.1 ns to hold, and model each scheduled sink by its planned
-offset. On-chip variation stays in a 5% derate (0.95 early, 1.05 late) on cells and nets.
+The rx_clk period is that of 138.24 MHz + 20 ppm, which rounds to the same 7.233 ns. The uncertainty is given as setup /
+hold. Setup is 3% of the period and hold is 50 ps. Once clocks are propagated these cover jitter and margin only. Before
+CTS the clocks are ideal, and the constraints add a skew estimate of 0.3 ns to the setup uncertainty and 0.1 ns to the
+hold uncertainty of every clock. They set no latency on the macro clock pins, so until the tree is built every scheduled
+sink is timed at zero offset. On-chip variation stays in a 5% derate (0.95 early, 1.05 late) on cells and nets.
 
 The corners are slow (1.08 V, 125 °C) for setup and hold, and fast (1.32 V) for hold. The standard cells are
 characterised at fast at −40 °C, and the macro's only fast library is at −55 °C, so the fast corner combines those two
@@ -1206,6 +1207,18 @@ Shortest reset that always raises them
   about 35,070 tx_clk cycles between reports, which hold a third frame start only when the first falls within about 510
   cycles after that report. Two frame times therefore always raise LOS at the hclk side, but RDI at the transmitter only
   at some phases.
+
+RDI-L on the line
+  The frame builder loads K2 into the overhead word from a register that follows RDI-L and the no-report state, so K2
+  takes the state that stands while the line register holds word 38 of row 4, four words before its own. G1 and M1 are
+  loaded one stage earlier, from the frame counter, so they take their state five words before their own. A report
+  taken at a tx_clk edge changes the RDI bits and the count of frame starts at the next edge, and the pending sums,
+  through the registered change, at the one after. The transmitter counts a frame start at the third edge before the
+  first A1 word of the frame enters the line register, so K2 takes the no-report state 4 x 1,920 + 42 − 4 + 3 = 7,721
+  edges after the frame start. The state can therefore begin at a frame start and end with a report before that
+  frame's K2 byte, and RDI-L reaches the line only when the next report comes at least 7,721 cycles after the third
+  frame start. At every phase that needs *R* *P* + 513 *P* ≥ (51,840 + 7,721) *P*\ :sub:`tx` = 430,852.1 ns, which
+  holds from 59,050 cycles at +20 ppm (427.15 us).
 
 Repeated resets
   A release adds a status when ``rx_rst_n`` stays high until the far side has taken the request, 515 *P* + 2 *H* =

@@ -350,8 +350,6 @@ Open or not checked
 * After a short ``rx_rst_n`` the first receiver status arrives about two frame times after the last one before the
   reset, right at the two-frame LOS rule. The existing runs escape it only by when their resets fall. This weakness
   was found while the testbench was written.
-* After ``tx_rst_n`` the line carries one more A1 word before the restarted frame, which the next B1 covers. The
-  interface does not say what is sent there.
 * As for 1.2, the testbench runs exceed 40 s (54 s in run 20), the SRAMs are black boxes in DRC and LVS, the IR drop holds
   only for feed points at a 100 um pitch on the TopMetal1 straps, capture is timed but not simulated, no test
   patterns are produced, and the macros have no test access.
@@ -446,7 +444,8 @@ Open or not checked
 * No proof of the 1.4 RTL against the 1.3 netlist was made. Only the proof against the routed 1.4 netlist is part of
   the 1.4 checks.
 * The plan says that a reset of two frame times always raises both LOS and RDI-L. On the 1.4 RTL it always raises
-  LOS, but RDI-L only from 51,329 cycles. The interface states the RTL's behaviour.
+  LOS, but the transmitter's no-report state only from 51,329 cycles and RDI-L in K2 at every phase only from
+  59,050. The interface states the RTL's behaviour.
 * A pointer change that puts two J1 bytes between two launches drops the earlier byte. The interface states it, and
   no run tests it.
 * The testbench leaves the report's latency and the report in flight at ``rx_rst_n`` unchecked cycle by cycle, does

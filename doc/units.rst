@@ -152,8 +152,10 @@ Crossings
      - The same, once a receiver frame
      - B2 and B3 error counts summed since the last transfer, RDI-L and RDI-P requests
 
-The sending side sums counts while a transfer is in flight, so none is lost. Each sum saturates at its port width
-(the rx_clk to hclk sums are 16 bits each), which never cuts what M1 and G1 can send. The top gates ``hresetn`` with
+The sending side sums counts while a transfer is in flight, so none is lost below saturation. Each sum saturates at
+its own width (the rx_clk to hclk sums at 8, 16 or 4 bits by counter, as the Galibier-WIS interface, Registers, lists
+them, and the underflow sum at 8 bits), which one frame time never fills and which never cuts what M1 and G1 can
+send. The top gates ``hresetn`` with
 ``test_mode`` into ``hclk_reset_n``, which resets every hclk register directly. The FIFOs keep their own Gray pointer
 synchronisers and flush handshakes.
 
