@@ -135,6 +135,7 @@ include release_1_4/tests.mk
 include release_1_4/layout.mk
 include release_1_4/checks.mk
 include release_1_4/signoff.mk
+include release_1_5/source.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
