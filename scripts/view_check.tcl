@@ -61,6 +61,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
     set input [expr {[get_property $port direction] eq "input"}]
     set worst {}
+    set counted_worst {}
     foreach delay {max min} {
         if {$input} {
             set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
@@ -102,11 +103,20 @@ foreach port [concat [all_inputs] [all_outputs]] {
             if {![dict exists $worst $key] || $larger != ($quantity eq "clock_to_output_min")} {
                 dict set worst $key [list $value $ignored $endpoint]
             }
+
+            # Keep the worst figure with each endpoint's own latency counted, which the model holds. Under an
+            # ignored latency it can come from another endpoint than the worst figure of the bound.
+            set with_latency [expr {$value - $ignored}]
+            set larger [expr {![dict exists $counted_worst $key] || $with_latency > [dict get $counted_worst $key]}]
+            if {![dict exists $counted_worst $key] || $larger != ($quantity eq "clock_to_output_min")} {
+                dict set counted_worst $key $with_latency
+            }
         }
     }
     dict for {key found} $worst {
         lassign $key clock quantity
         lassign $found value ignored endpoint
+        set ignored [expr {$value - [dict get $counted_worst $key]}]
         puts $table [format "%s,%s,%s,%.5f,%.5f,%s" $name $clock $quantity $value $ignored $endpoint]
         incr rows
     }
