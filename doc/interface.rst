@@ -247,7 +247,9 @@ stream. It searches ``FRAMER_OFFSETS`` offsets in each frame time (36 in this de
 finds the pattern at the same offset and frame position in two consecutive frames, so framing takes two frames with 72
 offsets and up to three with 36. In frame, four consecutive frames with an errored pattern put it out of frame (OOF).
 LOF is set when OOF has lasted 24 frames and cleared when the framer has been in frame for 24 frames. LOS is set after
-320 consecutive all-zero words and cleared when the framer next goes in frame.
+320 consecutive all-zero words. It is cleared when the pattern is found at the frame position in two consecutive frames
+with no such run between them, so in frame it clears at the second pattern after the run, and a framer that goes in
+frame clears it as it does so.
 
 Checks
 ~~~~~~
@@ -262,11 +264,15 @@ REI-P.
 Pointer
 ~~~~~~~
 
-The pointer interpreter reads H1 and H2 of the first STS-1 and follows the states NORM, AIS and LOP of GR-253. A new
-pointer is taken after three consecutive identical values, or at once with NDF (1001 in bits 7 to 4 of H1). Increments
-and decrements are taken on a majority of three of the five I or D bits, when the pointer was steady for the three
-frames before. A negative justification carries SPE bytes in the 192 H3 bytes. A positive justification leaves the 192
-bytes after H3 empty. Three all-ones frames enter AIS. Eight consecutive invalid pointers or eight NDF enables enter LOP.
+The pointer interpreter reads H1 and H2 of the first STS-1 and follows the states NORM, AIS and LOP of GR-253. The N
+bits (bits 7 to 4 of H1) are taken by majority: NDF is enabled when at least three of them match 1001, the pointer is
+normal when at least three match 0110, and the six other codes are invalid. A new pointer is taken after three
+consecutive identical normal values, or at once with NDF in NORM and AIS. Increments and decrements are taken on a
+majority of three of the five I or D bits, when no NDF, increment, decrement or new pointer was taken in the three
+frames before. Frames of any other kind, errored ones included, count towards the three. A negative justification
+carries SPE bytes in the 192 H3 bytes. A positive justification leaves the 192 bytes after H3 empty. Three all-ones
+frames enter AIS. Eight consecutive invalid pointers or eight consecutive NDF enables enter LOP. LOP is left only for
+three identical normal values (NORM) or three all-ones frames (AIS), so NDF enables that go on keep it.
 However a new pointer is taken, the envelope bytes keep the alignment of the old pointer until the J1 of the new one.
 
 Payload
@@ -503,7 +509,10 @@ Transmit configuration
 Each transfer carries the values that stood when it started, and the transmitter takes it at its next frame start, after
 which the next transfer starts. A write therefore goes out from the first or the second frame start after it, and never
 changes a frame in progress. This holds while hclk runs and ``hresetn`` is high, because each transfer is started on
-hclk. A trace change can send one message that mixes old and new bytes, which the far end's acceptance rule ignores.
+hclk. An ``hresetn`` drops the request of a transfer in flight at once, and the held values stay as they are for at
+least three hclk periods (48 ns) after the assertion, while the transmitter sees the request fall within three tx_clk
+edges (21.7 ns). A frame start in that time therefore takes the transfer whole. A trace change can send one message that
+mixes old and new bytes, which the far end's acceptance rule ignores.
 After ``tx_rst_n`` the transmitter starts from the reset values and, before its first J0, J1 or C2 byte, takes the
 transfer held across the reset, with the values that stood when that transfer started. The registers as they stand at
 the release go out with the next transfer, from the second frame start after the release. A write of ``TX_C2`` made
