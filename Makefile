@@ -132,34 +132,32 @@ include release_1_3/checks.mk
 include release_1_3/signoff.mk
 include release_1_4/source.mk
 include release_1_4/tests.mk
-include release_1_4/layout.mk
-include release_1_4/checks.mk
-include release_1_4/signoff.mk
 include release_1_5/source.mk
+include release_1_5/layout.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-layout layouts checks-1.0 fill-estimates signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 release-1.4 selftests
+.PHONY: ci ci-function ci-layout layouts checks-1.0 fill-estimates signoff signoff-1.0 release release-1.0 release-test-pattern release-1.2 release-1.3 release-1.5 selftests
 
-# Continuous integration runs the function checks on the RTL of release 1.4 and the flow of release 1.2, the base
-# that 1.3 and 1.4 change by metal alone. Releases 1.0 and 1.1 are rebuilt by make signoff.
+# Continuous integration runs the function checks on the RTL of release 1.5 and its flow, the newest base layout.
+# Releases 1.0 to 1.3 are rebuilt by make layouts.
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-test-pattern
 
-# Bench, coverage and mutants on the RTL of release 1.4. The mutants outlast the layout part, so they take twelve jobs.
+# Bench, coverage and mutants on the RTL of release 1.5. The mutants outlast the layout part, so they take twelve jobs.
 CI_FUNCTION_JOBS ?= 12
-ci-function: r14-source
-	signoff run signoff/galibier_wis_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_JOBS)
+ci-function: r15-source
+	signoff run signoff/galibier_wis_1_5.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_JOBS)
 
-# Flow of release 1.2 through detailed placement, its checks, equivalence and the early sign-off run
-ci-layout: r12-run test-pattern-source
-	$(R12_MAKE) ci-flow
-	$(R12_MAKE) equiv
-	$(R12_MAKE) scan-shift four-state
-	signoff run signoff/galibier_wis_1_2.toml --early $(R12_REL)/placed.def --out build/signoff/ci-early -j 4
+# Flow of release 1.5 through detailed placement, its checks, equivalence and the early sign-off run
+ci-layout: r15-run r15-source
+	$(R15_MAKE) ci-flow
+	$(R15_MAKE) equiv
+	$(R15_MAKE) scan-shift four-state
+	signoff run signoff/galibier_wis_1_5.toml --early $(R15_BUILD)/placed.def --out build/signoff/ci-early -j 4
 
 # The checks must each refuse a bad input
-selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test released-gds-test r12-exclusion-test r12-abstract-test r12-fill-estimate-test r13-selftests r14-selftests
+selftests: check-floorplan-test scan-shift-selftest four-state-selftest equiv-selftest reports-test capture-timing-test scan-enable-timing-test schedule-margin-test loop-paths-test instance-count-test view-check-test tx-read-latency-test test-pattern-abstract-test test-pattern-saturation-test released-gds-test r12-exclusion-test r12-abstract-test r12-fill-estimate-test r13-selftests
 
 # Scan capture with scan_clk in every domain, and scan_en switching around it, which neither sign-off mode times
 CAPTURE_STEP ?= eco
@@ -211,19 +209,19 @@ scan-enable-timing-test: $(BUILD)/$(CAPTURE_STEP).odb
 	@echo "scan-enable-timing-test: PASS, the budget of 0 ns was refused"
 
 # Every layout from an empty build folder, with the project's checks on each: 1.0 to GDS, the line test pattern ECO
-# of release 1.1, the base layout of release 1.2 and the metal-only ECOs of releases 1.3 and 1.4, then the fill
-# estimates and the proof of the 1.3 RTL against the routed 1.2 netlist. The 1.0 and 1.2 layouts are built first,
-# since the 1.1 ECO starts from 1.0 and the 1.3 ECO from 1.2, and 1.4 follows 1.3. The rebuilt GDS of the released
+# of release 1.1, the base layout of release 1.2, the metal-only ECO of release 1.3 and the base layout of release
+# 1.5, then the fill estimates and the proof of the 1.3 RTL against the routed 1.2 netlist. The 1.0 and 1.2 layouts
+# are built first, since the 1.1 ECO starts from 1.0 and the 1.3 ECO from 1.2. The rebuilt GDS of the released
 # layouts must equal them byte for byte.
 layouts:
 	$(MAKE) eco
 	$(MAKE) r12-eco
 	$(MAKE) -j 4 checks-1.0 test-pattern-checks r12-checks r13-checks
-	$(MAKE) -j 3 fill-estimates r13-equiv r14-checks
-	$(MAKE) r14-fill-estimate ESTIMATE_THREADS=1
+	$(MAKE) -j 3 fill-estimates r13-equiv r15-checks
+	$(MAKE) r15-fill-estimate ESTIMATE_THREADS=1
 	$(MAKE) released-gds
 
-# The fill estimates of 1.2 and 1.3, one after the other, since each times eight sessions at once. That of 1.4 follows
+# The fill estimates of 1.2 and 1.3, one after the other, since each times eight sessions at once. That of 1.5 follows
 # its checks, which build its layout.
 fill-estimates:
 	$(MAKE) r12-fill-estimate ESTIMATE_THREADS=1
@@ -237,12 +235,12 @@ checks-1.0:
 
 # Sign-off runs share the host two at a time. A whole run with its tools peaked at 21.5 GB at seven jobs and at
 # 17.9 GB at five (run 20), so two at five jobs each plan for 36 GB, under 40 GB of the host's 47 GB. The density
-# runs of 1.2, 1.3 and 1.4 follow the five whole runs. A release takes the longest runs first, so that the pairs end
+# runs of 1.2, 1.3 and 1.5 follow the five whole runs. A release takes the longest runs first, so that the pairs end
 # close together.
 SIGNOFF_PAIR_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-1.0 test-pattern-signoff r12-signoff r13-signoff r14-signoff r12-density r13-density r14-density
-RELEASE_RUNS := release-1.4 release-1.3 release-test-pattern release-1.2 release-1.0 r14-density r13-density r12-density
+SIGNOFF_RUNS := signoff-1.0 test-pattern-signoff r12-signoff r13-signoff r15-signoff r12-density r13-density r15-density
+RELEASE_RUNS := release-1.5 release-1.3 release-test-pattern release-1.2 release-1.0 r15-density r13-density r12-density
 
 # The plain sign-off runs of every layout. SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv, as is
 # done in the working build before a release.

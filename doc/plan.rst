@@ -1246,3 +1246,57 @@ which the next tick comes 17,257 cycles later. The gap is 17,279 + 17,257 = 34,5
 release, and the first request rises at the 17,283rd rx_clk edge after it. The gap across a reset is then up to
 *T* + 2 *H* + *R* + 17,284 *P* + 2 *H* = 34,564 *P* + *R* + 4 *H*, which is two frame times plus the reset
 (250.10 us + *R* at −20 ppm). At some phases even the shortest reset raises LOS and RDI.
+
+Release 1.5: receiver defects and the held configuration
+--------------------------------------------------------
+
+Release 1.5 mends five faults of the 1.4 RTL against GR-253 and the handshake rule, and lays the mended RTL out again
+as a new base layout. The rules as built are those of the Galibier-WIS interface, Framing, Pointer and Transmit
+configuration.
+
+Function
+~~~~~~~~
+
+The RTL change stands in ``release_1_5/rtl.patch`` on the 1.4 RTL. ``make r15-source`` applies it after the 1.1, 1.3 and
+1.4 patches to a copy in ``build/galibier_wis_1_5/src``.
+
+=================  ===================================================================================================
+Unit               Change
+=================  ===================================================================================================
+``rx_framer``      ``pattern_seen`` marks a framing pattern found at the frame position with no zero run since. LOS
+                   clears at the next pattern found while it is set, in frame or at the confirming check, and a
+                   rephase sets it, since the rephase found the pattern
+``rx_pointer``     The N bits are counted against 1001. Three or four matches enable NDF, none or one is a normal
+                   pointer (three or four matches of 0110), and two is invalid
+``rx_pointer``     ``steady_count`` counts frames since the last pointer operation (an NDF taken, an increment, a
+                   decrement or a new pointer taken after three values), not frames equal to the active pointer
+``rx_pointer``     An NDF is taken only outside LOP, and ``ndf_count`` stops at seven, so eight consecutive NDF
+                   enables hold LOP until three identical normal values or three all-ones frames
+``wis_cdc``        ``config_ready`` leaves reset at the first hclk edge after ``hclk_rst_n`` and opens the
+                   configuration launch
+=================  ===================================================================================================
+
+An ``hresetn`` clears ``config_request`` at once. The transmitter's request synchroniser sees it fall at its second or,
+after a metastable first stage, its third edge, at most 3 x 7.23 ns = 21.7 ns later, and until then a frame start can
+take the held copy. The reset synchroniser of ``hresetn`` releases ``hclk_rst_n`` at the second hclk edge after the
+assertion, ``config_ready`` rises at the third, and the launch's clock gate loads the held copy at the fourth at the
+earliest. The copy therefore holds for at least three hclk periods, 48 ns, after the request falls.
+
+Layout
+~~~~~~
+
+The mends change the pointer interpreter's classification and state logic, which synthesis spreads over many cells,
+and add two registers, so 1.5 is laid out again from its own netlist rather than changed in metal. It is built by the
+1.0 stages in ``build/galibier_wis_1_5`` from ``build/galibier_wis_1_5/run``, where ``flow/settings.tcl`` is
+``release_1_5/settings.tcl``. Those settings are those of 1.2, with its hooks, spares and outline, and one more hook at
+the clock tree stage, ``release_1_5/hclk_tree_delay.tcl``.
+
+hclk has the shortest tree of the four domains. On the first 1.5 layout its routed register mean at slow was 1.912 ns
+in func and 1.935 ns in shift, against 2.371 ns for pcs_clk in shift, whose registers take scan_clk through the far
+scan feed. The domain means in shift, which capture shares, were then 0.436 ns apart against the 0.3 ns that the
+clock report allows. The hook therefore delays the hclk tree behind its mux to a placed mean of 2.3 ns at slow, the
+planned mean of rx_clk, and repairs hold again.
+
+The metal-only ECO stages of 1.3 and 1.4 are not needed for 1.5. The 1.3 stage stays in the build, since 1.3 is
+released and rebuilt byte for byte. The 1.4 stage, its checks and its sign-off configuration stay in the tree as they
+were, outside the build and CI.
