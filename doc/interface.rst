@@ -509,9 +509,9 @@ Transmit configuration
 Each transfer carries the values that stood when it started, and the transmitter takes it at its next frame start, after
 which the next transfer starts. A write therefore goes out from the first or the second frame start after it, and never
 changes a frame in progress. This holds while hclk runs and ``hresetn`` is high, because each transfer is started on
-hclk. An ``hresetn`` drops the request of a transfer in flight at once, and the held values stay as they are for at
-least three hclk periods (48 ns) after the assertion, while the transmitter sees the request fall within three tx_clk
-edges (21.7 ns). A frame start in that time therefore takes the transfer whole. A trace change can send one message that
+hclk. An ``hresetn`` drops the request of a transfer in flight at once, and the held values stay as they are until the
+third hclk edge after its release, at least 39.2 ns after the assertion, while the transmitter sees the request fall
+within three tx_clk edges (21.7 ns). A frame start in that time therefore takes the transfer whole. A trace change can send one message that
 mixes old and new bytes, which the far end's acceptance rule ignores.
 After ``tx_rst_n`` the transmitter starts from the reset values and, before its first J0, J1 or C2 byte, takes the
 transfer held across the reset, with the values that stood when that transfer started. The registers as they stand at

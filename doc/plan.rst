@@ -1272,15 +1272,16 @@ Unit               Change
                    decrement or a new pointer taken after three values), not frames equal to the active pointer
 ``rx_pointer``     An NDF is taken only outside LOP, and ``ndf_count`` stops at seven, so eight consecutive NDF
                    enables hold LOP until three identical normal values or three all-ones frames
-``wis_cdc``        ``config_ready`` leaves reset at the first hclk edge after ``hclk_rst_n`` and opens the
-                   configuration launch
+``wis_cdc``        ``config_ready``, two flops that shift in ones, opens the configuration launch at the second
+                   hclk edge after ``hresetn`` is released
 =================  ===================================================================================================
 
 An ``hresetn`` clears ``config_request`` at once. The transmitter's request synchroniser sees it fall at its second or,
 after a metastable first stage, its third edge, at most 3 x 7.23 ns = 21.7 ns later, and until then a frame start can
-take the held copy. The reset synchroniser of ``hresetn`` releases ``hclk_rst_n`` at the second hclk edge after the
-assertion, ``config_ready`` rises at the third, and the launch's clock gate loads the held copy at the fourth at the
-earliest. The copy therefore holds for at least three hclk periods, 48 ns, after the request falls.
+take the held copy. ``hresetn`` acts on the hclk registers directly, and the bus releases it at most 8.8 ns after an
+hclk edge (its input delay). ``config_ready`` is then full at the second edge after the release, and the launch's clock gate loads the held copy at the third. The copy therefore holds
+for at least 3 x 16 − 8.8 = 39.2 ns after the request falls. With a single flop it would hold 23.2 ns, which leaves
+1.5 ns for the request's wire and the clock trees.
 
 Layout
 ~~~~~~

@@ -116,7 +116,7 @@ reason = "FIFO flush flags and their acknowledges, levels held until the other s
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_held_c2", "u_cdc.config_held_b1_insert", "u_cdc.config_held_j0_trace", "u_cdc.config_held_j1_trace"]
-reason = "configuration held at hclk from the launch until the acknowledge returns, and for three hclk periods or more after an hresetn, taken on the synchronised request"
+reason = "configuration held at hclk from the launch until the acknowledge returns, and for 39.2 ns or more after an hresetn, taken on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
