@@ -134,6 +134,7 @@ include release_1_4/source.mk
 include release_1_4/tests.mk
 include release_1_5/source.mk
 include release_1_5/layout.mk
+include release_1_5/tests.mk
 
 # Continuous integration
 SIGNOFF_JOBS ?= 8

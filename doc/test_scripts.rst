@@ -384,6 +384,11 @@ peak of a sign-off run with its tools, not only of its largest process.
 Release 1.4 checks
 ------------------
 
+The 1.4 ECO stage and the targets that read its layout (``r14-checks``, ``r14-gds-compare``, ``r14-joins``,
+``r14-spare-reach``, ``r14-count-cells``, ``r14-selftests``, ``r14-fill-estimate`` and ``r14-density``) are no longer
+part of the build. They run at commit fcc1b6c, with ``release_1_4/layout.mk``, ``checks.mk`` and ``signoff.mk``
+included as they were there. ``make r14-bench`` and ``make r14-tests-on-1-3`` still run.
+
 ``make r14-checks`` runs the 1.3 checks on the second metal-only ECO in ``build/galibier_wis_1_4``, with the used
 spares of both ECOs in ``release_1_4/spares_used.csv``, and proves the 1.4 RTL equal to the routed 1.4 netlist.
 ``make r14-gds-compare`` holds the 1.4 GDS to the 1.3 GDS with the same script and masks as 1.3 against 1.2, and
@@ -400,6 +405,47 @@ takes them in.
 ``make r14-bench`` runs every run of the 1.4 testbench on the 1.4 RTL, one after another, and ``make
 r14-tests-on-1-3`` runs the new runs on the 1.3 RTL, where all but ``test=transmit_reset`` must fail. ``make
 r14-fill-estimate`` and ``make r14-density`` repeat the 1.3 estimate and density run on 1.4.
+
+Release 1.5 checks
+------------------
+
+``make r15-checks`` runs the 1.2 checks on the 1.5 layout in ``build/galibier_wis_1_5``: the floorplan, clock and
+capture reports, the schedule margins, the loop paths, the instance count, the view check, scan shift, four-state,
+the proof of the 1.5 RTL against its placed netlist, the TX FIFO read latency on the 1.5 RTL, the schedule window,
+the base report, the spare reach and the abstract check. ``make r15-fill-estimate`` and ``make r15-density`` repeat
+the 1.2 estimate and density run on 1.5.
+
+``make r15-bench`` runs every run of the 1.5 testbench on the 1.5 RTL, and ``make r15-tests-on-1-4`` runs
+``test=receiver_defects`` on the 1.4 RTL, where it must fail. Both add ``tb/config_hold_check.sv``, which binds into
+``wis_cdc`` and fails the run when the held transmit configuration changes while the transmitter's synchronised
+request is high. The sign-off bench also runs on netlists, where ``wis_cdc`` does not exist, so it leaves that check
+out. ``test=receiver_defects`` covers the five mends of 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Checks
+   * - NDF majority
+     - Four NDFs in a row with N = 1101, 1000, 0001 and 1011, each taken at once (pointer and ``NDF_EVENTS``), and
+       three frames with the invalid codes 0000, 1111 and 1010, which move nothing
+   * - N bits of a normal pointer
+     - Eight frames at the active pointer with N = 0100, 0111, 1110 and 0010 keep NORM, and an increment one frame
+       after them is taken
+   * - Justification after a bit error
+     - A pointer word with one bit in error, then a decrement three frames later and an increment one frame later,
+       each taken with no B3 error. Inverted I bits two frames after an increment are not taken
+   * - NDF in LOP
+     - Ten NDFs to new values: the first seven taken, LOP-P raw from the eighth and declared, no payload written in
+       LOP (``RX_OVERFLOWS`` with the PCS side in reset), NORM after three normal frames
+   * - LOS in frame
+     - Dropouts of 400 zero words 0.3 of a frame into a frame, in frame at bit offset 53. LOS raw and declared, then
+       clear from the status after the second pattern, with K2 = 06h while LOS is reported and 00h after
+   * - Held configuration
+     - ``hresetn`` asserted 5 ns before each hclk edge from 2 before to 8 after a transmit frame start, with a
+       configuration written between the resets that differs from the reset values. The checker must not fire, and
+       the last C2 and traces written must reach the line
 
 Not covered
 -----------

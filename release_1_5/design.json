@@ -90,7 +90,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 41,
+    "seconds": 46,
     "plusargs": [
       "+test=workload",
       "+test=receive",
@@ -102,7 +102,8 @@
       "+test=report_gap",
       "+test=rephase",
       "+test=transmit_reset",
-      "+test=trace_gap"
+      "+test=trace_gap",
+      "+test=receiver_defects"
     ]
   },
   "spec": "doc/plan.rst",
