@@ -4,9 +4,10 @@ Galibier-WIS release notes
 Galibier-WIS has four releases on the 1.0 outline, pins and pin order. Release 1.0 is the first layout. Release 1.1
 adds the line test pattern to it as a functional ECO. Release 1.2 lays out the 1.1 function again, with spare cells,
 as the base layout of the chip's next tape-out, and release 1.3 makes the chip team's second change request from
-those spares in metal alone. Release 1.4, signed off but not yet released, changes the receiver's transfer cadence as
-a second metal-only ECO on 1.3. The figures of all five against the specification's targets are in the README, under
-Targets and results, with the runs behind them. The review rows named below are rows of the Galibier-WIS design
+those spares in metal alone. Release 1.4, signed off but never released, changed the receiver's transfer cadence as a
+second metal-only ECO on 1.3. Release 1.5, signed off but not yet released, mends five faults of the 1.4 RTL against
+GR-253 and the handshake rule and lays the whole function out again as a new base layout. The figures of all six
+against the specification's targets are in the README, under Targets and results, with the runs behind them. The review rows named below are rows of the Galibier-WIS design
 review.
 
 Release 1.0
@@ -357,6 +358,9 @@ Open or not checked
 Release 1.4 (signed off, not released)
 --------------------------------------
 
+Release 1.4 was not released. Its function is part of release 1.5, which is laid out again, so the 1.4 ECO stage,
+its checks and its configuration left the build. They run at commit fcc1b6c.
+
 Release 1.4 launches the receiver's status to the hclk side and its report to the transmitter from one free-running
 count of 17,280 rx_clk cycles, which neither the framer's window nor its rephases move. The first transfers come 512
 rx_clk cycles after the internal release of ``rx_rst_n``, so a short reset no longer leaves a frame time without a
@@ -434,8 +438,8 @@ have no test. The others have the tests or runs that the review table names.
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* A whole ``make release`` with 1.4 and the release commit are open. Run 25 passed the release bars of 1.4 but was
-  stopped before the 1.0 bars and the density runs.
+* No ``make release`` with 1.4 ran to its end, and 1.4 has no release commit. Run 25 passed the release bars of 1.4
+  but was stopped before the 1.0 bars and the density runs. Release 1.5 takes its place.
 * The spare reach exceeds 150 um at 13 places after 1.4, up to 317.6 um (OAI21), listed by ``make r14-spare-reach``.
 * The two spare buffers that drive ``scan_en`` to the count's flops stand about 290 and 480 um from the mean place
   of their flops.
@@ -451,3 +455,77 @@ Open or not checked
 * The testbench leaves the report's latency and the report in flight at ``rx_rst_n`` unchecked cycle by cycle, does
   not judge RDI-L after 16,800 and 34,050 cycles, and cannot release a reset close to a clock edge (run 23).
 * The testbench runs take 60 s in sign-off (run 24), over the 40 s.
+
+Release 1.5 (signed off, not released)
+--------------------------------------
+
+Release 1.5 mends five faults of the 1.4 RTL. LOS now clears in frame at the second framing pattern after a zero run,
+the N bits of H1 are taken by majority, a pointer word with a bit error no longer blocks the next justification, NDF
+enables hold LOP once it is entered, and the held transmit configuration stands for 39.2 ns or more after an
+``hresetn``, beyond the 21.7 ns in which the transmitter can still take it. The Galibier-WIS interface, Framing,
+Pointer and Transmit configuration, gives the rules as built, and the plan, Release 1.5, derives the hold. The mends
+change logic across three units and add three registers, so 1.5 is a new base layout, built by the 1.0 stages with
+the settings, hooks and spares of 1.2, on the 1.0 outline, pins and pin order.
+
+.. image:: ../runs/layout_1_5.png
+   :width: 800
+
+Release 1.5 gave SIGNOFF PASS in the working build (run 26, commit 2b1beb7). It has no release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Goal
+     - Limit
+     - 1.5 (run 26)
+   * - Pin table
+     - equal to 1.0's
+     - equal to 1.0's, byte for byte
+   * - Spare cells within reach of every standard cell
+     - at most 150 um (Manhattan)
+     - 138.7 um to a whole cluster, 174 clusters, 2,958 cells
+   * - Load on each ``B_DOUT`` pin, slow
+     - at most 32 fF
+     - 13.6 fF by sign-off, its worst load on any pin
+   * - Metal density
+     - the kit's density rules
+     - Metal1 to Metal5 41.3% to 49.5%, TopMetal1 35.9%, Activ 36.74%; density run: every rule but TM2.c passes
+   * - Slack with the fill's capacitance, an estimate
+     - setup and hold at least 0
+     - setup +1.882 to about +1.524 ns (func, slow), hold +0.040 to about +0.068 ns (shift, fast)
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+* ``release_1_5/rtl.patch`` holds the mends on the 1.4 RTL. ``release_1_5/tb.patch`` adds ``test=receiver_defects``
+  and the held-configuration checker, which binds into ``wis_cdc`` in ``make r15-bench`` and
+  ``make r15-tests-on-1-4``. The run fails on the 1.4 RTL with a first failure in each of its six checks and passes on
+  1.5 with the eleven 1.4 runs. Lines and branches are covered to 99.4% and 98.1%, and 26 of 30 mutants (20 of 20
+  control) are caught. CI runs the function checks on the 1.5 RTL and the 1.5 flow through detailed placement.
+* ``release_1_5/hclk_tree_delay.tcl`` delays the hclk tree to a placed mean of at least 2.3 ns, because the tree
+  came out 0.436 ns apart from pcs_clk in shift on the first layout. On the signed-off layout the tree stood at
+  2.616 ns by itself and the hook added no cell. The capture spread is 0.285 ns against 0.3 ns.
+* ``make r15-checks`` passed, with the proof of the 1.5 RTL against the placed 1.5 netlist, and the whole sign-off run
+  gave SIGNOFF PASS with 31 checks passed: setup +1.903 ns (func, slow), hold +0.045 ns (shift, fast), IR drop
+  0.076% on VDD and 0.070% on VSS, 110.4 mW, and every one of the 72,707 loaded nets extracted whole at all three
+  corners (run 26).
+
+Open or not checked
+~~~~~~~~~~~~~~~~~~~
+
+* No ``make release`` has run with 1.5, and the kit's extra DRC rules on the 1.5 GDS are open.
+* Every ``hresetn`` of the testbench lasts about 2.6 hclk cycles. Shorter pulses and a release late in the bus's
+  8.8 ns are not simulated, so the 39.2 ns hold of the configuration copy rests on the plan's derivation.
+* A bit error two frames before a justification, the other three invalid N codes, LOP entered by invalid N codes,
+  LOP left through AIS and AIS left on one NDF are not tested. Payload continuity across a justification is judged
+  from B3, and the B1, B2 and B3 counts during a dropout are not checked.
+* A justification is also held off for three frames after a new pointer taken from three identical values, which the
+  interface states.
+* When ``tx_rst_n`` is released while ``hresetn`` is held or hclk is stopped, the transmitter takes the next transfer
+  as soon as it arrives, which can be in mid-frame. Found by reading the RTL, and not simulated.
+* ``pcs_tx_ready`` falls one pcs_clk cycle after a TX FIFO flush begins, and a transfer taken in that cycle is dropped.
+  The interface states it.
+* As for 1.2, the testbench runs exceed 40 s (85 s in run 26), the SRAMs are black boxes in DRC and LVS, the IR drop
+  holds only for feed points at a 100 um pitch on the TopMetal1 straps, capture is timed but not simulated, no test
+  patterns are produced, and the macros have no test access.
