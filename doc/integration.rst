@@ -542,6 +542,36 @@ over the block and your TopMetal2 fill stay as they are. Your test program must 
 software that writes ``TX_C2`` must write 0 in bit 8 unless it wants B1 errors on the line. The block's receiver no
 longer raises PLM_P when it accepts a label of 01h, whatever ``RX_C2_EXPECTED`` holds.
 
+Release 1.5: new base layout
+----------------------------
+
+Release 1.5 is signed off (run 26, commit 2b1beb7) but not released. Its function is that of release 1.3 with the
+receiver transfer cadence of 1.4 and five mends (see the Galibier-WIS interface, Framing, Pointer and Transmit
+configuration): LOS clears in frame at the second framing pattern after a zero run, the N bits of H1 are taken by
+majority, a bit error no longer hides the next justification, NDF enables keep LOP, and the held transmit
+configuration stands through an ``hresetn`` while the transmitter can still take it. Release 1.4 will not be
+released, and 1.5 takes its place.
+
+1.5 is laid out again by the 1.2 flow, so every mask changes, but the outline, ports, pin shapes, pin order, macro
+places, power grid, clock plan, spare grid and the covering abstract's obstructions are those of 1.2. Take it as you
+took 1.2, with the 1.5 views in place of those of 1.2 or 1.3.
+
+============================  ===========================================================================
+Item                          Release 1.5 against 1.2 and 1.3
+============================  ===========================================================================
+Masks                         Every mask is new
+Abstract                      ``views/release_1_5/galibier_wis.lef``, the 1.2 cover with new antenna figures
+Pin table                     ``views/pins.csv``, that of 1.0, byte for byte
+Timing models                 New, in ``views/release_1_5``, for both modes at three corners
+Skew schedule                 The plan's offsets, measured in ``views/release_1_5/skew_schedule.csv``
+Spare cells                   174 clusters in the places of 1.2, in ``views/release_1_5/spares.csv``
+Scan chains                   16 chains, 869 to 870 flops on tx_clk, 885 to 886 on rx_clk, 882 on pcs_clk
+                              and 1,129 on each of the two hclk chains
+Registers                     Unchanged from 1.3
+Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 26)
+Extra DRC rules               Open, not yet run to its end on the 1.5 GDS
+============================  ===========================================================================
+
 What is not covered
 -------------------
 
