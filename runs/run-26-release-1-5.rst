@@ -145,6 +145,16 @@ The filled GDS has the SHA-256 ``4bbf7407655ed2a31d99b4e80140fbc674086c6d4d1ac2e
 The kit's extra DRC rules started on the 1.5 filled GDS at 21:37, two jobs. Their result is given in the README when
 the run has ended, and is open until then.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit 2b1beb7 with an empty build folder and an empty HOME, from 22:08 to 22:26,
+17 min 31 s, while the extra DRC run took two jobs beside it. It exited 0, with the 1.5 flow through detailed
+placement and its checks, the proof, the early sign-off run, and the function checks of the 1.5 RTL::
+
+    PASS  mutants      2 of 2 items passed, 1043 s
+    SIGNOFF PARTIAL galibier_wis_1_5 (not signed off): 5 passed; not run: gatesim, size, ...
+
 Not checked
 -----------
 
