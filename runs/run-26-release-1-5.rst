@@ -142,8 +142,10 @@ The filled GDS has the SHA-256 ``4bbf7407655ed2a31d99b4e80140fbc674086c6d4d1ac2e
     fill estimate: func   slow   setup      +1.882     +1.524   -0.358
     fill estimate: shift  fast   hold       +0.040     +0.068   +0.028
 
-The kit's extra DRC rules started on the 1.5 filled GDS at 21:37, two jobs. Their result is given in the README when
-the run has ended, and is open until then.
+The kit's extra DRC rules started on the 1.5 filled GDS at 21:37, with two jobs. The front and back deck parts had
+ended by 22:22, but the extra rules part had written nothing at 23:47, after 2 h 10 min, when the work was landed and
+the run was stopped with it. Their result on 1.5 is open. On 1.3 and 1.4 the same rules took 63 min at one job each
+(run 22).
 
 CI
 --
