@@ -548,9 +548,9 @@ Release 1.5: new base layout
 Release 1.5 is signed off (run 26, commit 2b1beb7) but not released. Its function is that of release 1.3 with the
 receiver transfer cadence of 1.4 and five mends (see the Galibier-WIS interface, Framing, Pointer and Transmit
 configuration): LOS clears in frame at the second framing pattern after a zero run, the N bits of H1 are taken by
-majority, a bit error no longer hides the next justification, NDF enables keep LOP, and the held transmit
-configuration stands through an ``hresetn`` while the transmitter can still take it. Release 1.4 will not be
-released, and 1.5 takes its place.
+majority, neither a bit error nor a new pointer taken from three identical values holds off the next justification, NDF
+enables keep LOP, and the held transmit configuration stands through an ``hresetn`` while the transmitter can still take
+it. Release 1.4 will not be released, and 1.5 takes its place.
 
 1.5 is laid out again by the 1.2 flow, so every mask changes, but the outline, ports, pin shapes, pin order, macro
 places, power grid, clock plan, spare grid and the covering abstract's obstructions are those of 1.2. Take it as you

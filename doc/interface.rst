@@ -268,11 +268,11 @@ The pointer interpreter reads H1 and H2 of the first STS-1 and follows the state
 bits (bits 7 to 4 of H1) are taken by majority: NDF is enabled when at least three of them match 1001, the pointer is
 normal when at least three match 0110, and the six other codes are invalid. A new pointer is taken after three
 consecutive identical normal values, or at once with NDF in NORM and AIS. Increments and decrements are taken on a
-majority of three of the five I or D bits, when no NDF, increment, decrement or new pointer was taken in the three
-frames before. Frames of any other kind, errored ones included, count towards the three. A negative justification
-carries SPE bytes in the 192 H3 bytes. A positive justification leaves the 192 bytes after H3 empty. Three all-ones
-frames enter AIS. Eight consecutive invalid pointers or eight consecutive NDF enables enter LOP. LOP is left only for
-three identical normal values (NORM) or three all-ones frames (AIS), so NDF enables that go on keep it.
+majority of three of the five I or D bits, when no NDF, increment or decrement was taken in the three frames before.
+Frames of any other kind, errored ones included, count towards the three. A negative justification carries SPE bytes in
+the 192 H3 bytes. A positive justification leaves the 192 bytes after H3 empty. Three all-ones frames enter AIS. Eight
+consecutive invalid pointers or eight consecutive NDF enables enter LOP. LOP is left only for three identical normal
+values (NORM) or three all-ones frames (AIS), so NDF enables that go on keep it.
 However a new pointer is taken, the envelope bytes keep the alignment of the old pointer until the J1 of the new one.
 
 Payload

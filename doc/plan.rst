@@ -1268,8 +1268,8 @@ Unit               Change
                    rephase sets it, since the rephase found the pattern
 ``rx_pointer``     The N bits are counted against 1001. Three or four matches enable NDF, none or one is a normal
                    pointer (three or four matches of 0110), and two is invalid
-``rx_pointer``     ``steady_count`` counts frames since the last pointer operation (an NDF taken, an increment, a
-                   decrement or a new pointer taken after three values), not frames equal to the active pointer
+``rx_pointer``     ``steady_count`` counts frames since the last NDF taken, increment or decrement, not frames equal
+                   to the active pointer
 ``rx_pointer``     An NDF is taken only outside LOP, and ``ndf_count`` stops at seven, so eight consecutive NDF
                    enables hold LOP until three identical normal values or three all-ones frames
 ``wis_cdc``        ``config_ready``, two flops that shift in ones, opens the configuration launch at the second

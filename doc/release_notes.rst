@@ -460,12 +460,12 @@ Release 1.5 (signed off, not released)
 --------------------------------------
 
 Release 1.5 mends five faults of the 1.4 RTL. LOS now clears in frame at the second framing pattern after a zero run,
-the N bits of H1 are taken by majority, a pointer word with a bit error no longer blocks the next justification, NDF
-enables hold LOP once it is entered, and the held transmit configuration stands for 39.2 ns or more after an
-``hresetn``, beyond the 21.7 ns in which the transmitter can still take it. The Galibier-WIS interface, Framing,
-Pointer and Transmit configuration, gives the rules as built, and the plan, Release 1.5, derives the hold. The mends
-change logic across three units and add three registers, so 1.5 is a new base layout, built by the 1.0 stages with
-the settings, hooks and spares of 1.2, on the 1.0 outline, pins and pin order.
+the N bits of H1 are taken by majority, a justification is no longer held off by a pointer word with a bit error or by a
+new pointer taken from three identical values, NDF enables hold LOP once it is entered, and the held transmit
+configuration stands for 39.2 ns or more after an ``hresetn``, beyond the 21.7 ns in which the transmitter can still
+take it. The Galibier-WIS interface, Framing, Pointer and Transmit configuration, gives the rules as built, and the
+plan, Release 1.5, derives the hold. The mends change logic across three units and add three registers, so 1.5 is a new
+base layout, built by the 1.0 stages with the settings, hooks and spares of 1.2, on the 1.0 outline, pins and pin order.
 
 .. image:: ../runs/layout_1_5.png
    :width: 800
@@ -520,8 +520,6 @@ Open or not checked
 * A bit error two frames before a justification, the other three invalid N codes, LOP entered by invalid N codes,
   LOP left through AIS and AIS left on one NDF are not tested. Payload continuity across a justification is judged
   from B3, and the B1, B2 and B3 counts during a dropout are not checked.
-* A justification is also held off for three frames after a new pointer taken from three identical values, which the
-  interface states.
 * When ``tx_rst_n`` is released while ``hresetn`` is held or hclk is stopped, the transmitter takes the next transfer
   as soon as it arrives, which can be in mid-frame. Found by reading the RTL, and not simulated.
 * ``pcs_tx_ready`` falls one pcs_clk cycle after a TX FIFO flush begins, and a transfer taken in that cycle is dropped.
