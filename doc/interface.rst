@@ -746,11 +746,92 @@ The launch count runs whenever rx_clk runs and ``rx_rst_n`` is high. The framer'
 it, so the transfers are launched every 17,280 rx_clk cycles in every receiver state: in frame, searching, with the line
 all zeros, and with the pattern checker on or off. At each tick a transfer is launched if its previous handshake has
 finished, that is, with its request and its synchronised acknowledge both low. Otherwise the tick passes, and the counts
-go on summing into the next transfer. An event or a BIP or REI count goes with a transfer when it reaches the crossing
-at least one rx_clk cycle before the cycle that ends at the launch edge, the edge at which the request rises. A pattern
-word goes with a status when it is sampled from ``line_rx_data`` at least four edges before the launch edge. Later ones
-go with the next transfer. While the framer is in frame its frame is also 17,280 cycles, so each status carries one new
-J0 byte, one new J1 byte and one new C2 byte, as before.
+go on summing into the next transfer. While the framer is in frame its frame is also 17,280 cycles, so each status
+carries one new J0 byte, one new J1 byte and one new C2 byte, as before.
+
+Which transfer carries an event depends on the rx_clk edge at which ``line_rx_data`` is sampled with the line word that
+brings it, counted back from the launch edge, the edge at which the request rises. For an overhead or payload byte that
+word is the one carrying the byte's last bit, and for OOF the one carrying the first bit of the framing pattern. The
+table gives the bounds. Between them the bit offset decides: the event still goes with the transfer when the byte's
+last bit lies in a later line word than the first bit of the frame's 72-bit word that holds the byte.
+
+.. list-table:: Line words that go with a transfer, in rx_clk edges before the launch edge
+   :header-rows: 1
+   :widths: 34 24 14 14 14
+
+   * - Event
+     - Byte
+     - This transfer at
+     - Next transfer at
+     - Transfer
+   * - Line test pattern words
+     - every byte
+     - 4 or more
+     - 3 or fewer
+     - status
+   * - B1 errors
+     - B1
+     - 9 or more
+     - 7 or fewer
+     - status
+   * - B2 errors
+     - last B2 byte (row 4, column 191)
+     - 12 or more
+     - 10 or fewer
+     - status, report
+   * - REI-L
+     - M1
+     - 7 or more
+     - 5 or fewer
+     - status
+   * - Pointer increments, decrements and NDFs
+     - H2
+     - 10 or more
+     - 8 or fewer
+     - status
+   * - Pointer value, AIS-P and LOP-P
+     - H2
+     - 9 or more
+     - 7 or fewer
+     - status, RDI-P of the report
+   * - B3 errors
+     - B3
+     - 12 or more
+     - 10 or fewer
+     - status, report
+   * - REI-P
+     - G1
+     - 11 or more
+     - 9 or fewer
+     - status
+   * - RDI-P received
+     - G1
+     - 10 or more
+     - 8 or fewer
+     - status
+   * - AIS-L and RDI-L received
+     - K2
+     - 7 or more
+     - 5 or fewer
+     - status, RDI-L of the report
+   * - OOF events
+     - framing pattern
+     - 7 or more
+     - 6 or fewer
+     - status
+   * - OOF in ``DEFECT_RAW``
+     - framing pattern
+     - 6 or more
+     - 5 or fewer
+     - status
+   * - RX overflows
+     - last byte of the 16-byte group
+     - 13 or more
+     - 11 or fewer
+     - status
+
+A defect or the pointer value needs one edge less than the count taken from the same byte, so ``DEFECT_RAW`` or
+``RX_PATH`` can show a change one status before the counter that counts it.
 
 A pointer change moves J1 against the launch. When a positive justification moves J1 past the launch, one status
 carries no J1 byte, and the trace bytes before and after it stay consecutive. When a change puts two J1 bytes between
