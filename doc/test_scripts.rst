@@ -436,6 +436,10 @@ out. ``test=receiver_defects`` covers the five mends of 1.5:
    * - Justification after a bit error
      - A pointer word with one bit in error, then a decrement three frames later and an increment one frame later,
        each taken with no B3 error. Inverted I bits two frames after an increment are not taken
+   * - Justification after a new pointer
+     - A pointer taken from three identical values, then a justification that must be taken with no B3 error: a
+       decrement one frame after 522 is taken following ``rx_rst_n``, an increment one frame after 459 is taken
+       following an NDF read as 971 (bit 9 in error), and an increment three frames after 720 is taken on leaving LOP
    * - NDF in LOP
      - Ten NDFs to new values: the first seven taken, LOP-P raw from the eighth and declared, no payload written in
        LOP (``RX_OVERFLOWS`` with the PCS side in reset), NORM after three normal frames
