@@ -545,7 +545,7 @@ longer raises PLM_P when it accepts a label of 01h, whatever ``RX_C2_EXPECTED`` 
 Release 1.5: new base layout
 ----------------------------
 
-Release 1.5 is signed off (run 26, commit 2b1beb7) but not released. Its function is that of release 1.3 with the
+Release 1.5 is signed off (run 27, commit 6bdaf24) but not released. Its function is that of release 1.3 with the
 receiver transfer cadence of 1.4 and five mends (see the Galibier-WIS interface, Framing, Pointer and Transmit
 configuration): LOS clears in frame at the second framing pattern after a zero run, the N bits of H1 are taken by
 majority, neither a bit error nor a new pointer taken from three identical values holds off the next justification, NDF
@@ -568,7 +568,7 @@ Spare cells                   174 clusters in the places of 1.2, in ``views/rele
 Scan chains                   16 chains, 869 to 870 flops on tx_clk, 885 to 886 on rx_clk, 882 on pcs_clk
                               and 1,129 on each of the two hclk chains
 Registers                     Unchanged from 1.3
-Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 26)
+Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 27)
 Extra DRC rules               Open, not yet run to its end on the 1.5 GDS
 ============================  ===========================================================================
 

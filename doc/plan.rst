@@ -1296,8 +1296,10 @@ hclk has the shortest tree of the four domains. On the first 1.5 layout its rout
 in func and 1.935 ns in shift, against 2.371 ns for pcs_clk in shift, whose registers take scan_clk through the far
 scan feed. The domain means in shift, which capture shares, were then 0.436 ns apart against the 0.3 ns that the
 clock report allows. The hook therefore delays the hclk tree behind its mux to a placed mean of 2.3 ns at slow, the
-planned mean of rx_clk, and repairs hold again. On the layout that was signed off (run 26) the hclk tree came out at
-a placed mean of 2.616 ns by itself, so the hook added no cell, and the domain means in shift were 0.285 ns apart.
+planned mean of rx_clk, and repairs hold again. The nearest delay cell is inserted only while it brings the mean
+closer to the target. On the layout that was signed off (run 27) the hclk tree came out at a placed mean of 2.257 ns,
+0.043 ns short, against a smallest delay step of 0.114 ns, so the hook added no cell, and the routed domain means in
+shift were 0.211 ns apart.
 
 The metal-only ECO stages of 1.3 and 1.4 are not needed for 1.5. The 1.3 stage stays in the build, since 1.3 is
 released and rebuilt byte for byte. The 1.4 stage, its checks and its sign-off configuration stay in the tree as they

@@ -470,7 +470,7 @@ base layout, built by the 1.0 stages with the settings, hooks and spares of 1.2,
 .. image:: ../runs/layout_1_5.png
    :width: 800
 
-Release 1.5 gave SIGNOFF PASS in the working build (run 26, commit 2b1beb7). It has no release commit.
+Release 1.5 gave SIGNOFF PASS in the working build (run 27, commit 6bdaf24). It has no release commit.
 
 .. list-table::
    :header-rows: 1
@@ -478,22 +478,22 @@ Release 1.5 gave SIGNOFF PASS in the working build (run 26, commit 2b1beb7). It 
 
    * - Goal
      - Limit
-     - 1.5 (run 26)
+     - 1.5 (run 27)
    * - Pin table
      - equal to 1.0's
      - equal to 1.0's, byte for byte
    * - Spare cells within reach of every standard cell
      - at most 150 um (Manhattan)
-     - 138.7 um to a whole cluster, 174 clusters, 2,958 cells
+     - 139.6 um to a whole cluster, 174 clusters, 2,958 cells
    * - Load on each ``B_DOUT`` pin, slow
      - at most 32 fF
-     - 13.6 fF by sign-off, its worst load on any pin
+     - 11.9 fF by sign-off, its worst load on any pin
    * - Metal density
      - the kit's density rules
-     - Metal1 to Metal5 41.3% to 49.5%, TopMetal1 35.9%, Activ 36.74%; density run: every rule but TM2.c passes
+     - Metal1 to Metal5 41.4% to 48.6%, TopMetal1 35.9%, Activ 36.74%; density run: every rule but TM2.c passes
    * - Slack with the fill's capacitance, an estimate
      - setup and hold at least 0
-     - setup +1.882 to about +1.524 ns (func, slow), hold +0.040 to about +0.068 ns (shift, fast)
+     - setup +1.827 to about +1.446 ns (func, slow), hold +0.066 to about +0.087 ns (shift, fast)
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -501,29 +501,35 @@ Build and checks
 * ``release_1_5/rtl.patch`` holds the mends on the 1.4 RTL. ``release_1_5/tb.patch`` adds ``test=receiver_defects``
   and the held-configuration checker, which binds into ``wis_cdc`` in ``make r15-bench`` and
   ``make r15-tests-on-1-4``. The run fails on the 1.4 RTL with a first failure in each of its six checks and passes on
-  1.5 with the eleven 1.4 runs. Lines and branches are covered to 99.4% and 98.1%, and 26 of 30 mutants (20 of 20
+  1.5 with the eleven 1.4 runs. Its three checks of a justification soon after a pointer taken from three identical
+  values failed on the 1.5 RTL before ``steady_count`` was mended (run 27). Lines and branches are covered to 99.4% and 98.1%, and 26 of 30 mutants (20 of 20
   control) are caught. CI runs the function checks on the 1.5 RTL and the 1.5 flow through detailed placement.
 * ``release_1_5/hclk_tree_delay.tcl`` delays the hclk tree to a placed mean of at least 2.3 ns, because the tree
   came out 0.436 ns apart from pcs_clk in shift on the first layout. On the signed-off layout the tree stood at
-  2.616 ns by itself and the hook added no cell. The capture spread is 0.285 ns against 0.3 ns.
+  2.257 ns, within half the smallest delay step of the target, and the hook added no cell. The capture spread is
+  0.211 ns against 0.3 ns.
 * ``make r15-checks`` passed, with the proof of the 1.5 RTL against the placed 1.5 netlist, and the whole sign-off run
-  gave SIGNOFF PASS with 31 checks passed: setup +1.903 ns (func, slow), hold +0.045 ns (shift, fast), IR drop
-  0.076% on VDD and 0.070% on VSS, 110.4 mW, and every one of the 72,707 loaded nets extracted whole at all three
-  corners (run 26).
+  gave SIGNOFF PASS with 31 checks passed: setup +1.850 ns (func, slow), hold +0.096 ns (func, fast), IR drop
+  0.097% on VDD and 0.082% on VSS, 110.7 mW, and every one of the 72,304 loaded nets extracted whole at all three
+  corners (run 27).
 
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
 * No ``make release`` has run with 1.5, and the kit's extra DRC rules on the 1.5 GDS are open.
 * Every ``hresetn`` of the testbench lasts about 2.6 hclk cycles. Shorter pulses and a release late in the bus's
-  8.8 ns are not simulated, so the 39.2 ns hold of the configuration copy rests on the plan's derivation.
+  8.8 ns are not simulated, so the 39.2 ns hold of the configuration copy rests on the plan's derivation. The
+  resets of that check meet the handshake with its request pending, taken or ending, and never idle just before a
+  launch.
 * A bit error two frames before a justification, the other three invalid N codes, LOP entered by invalid N codes,
-  LOP left through AIS and AIS left on one NDF are not tested. Payload continuity across a justification is judged
+  LOP left through AIS and AIS left on one NDF are not tested. A justification after a pointer taken from three
+  identical values is tested one frame after a lost NDF, one frame after ``rx_rst_n`` and three frames after LOP
+  entered by NDFs, at one bit offset. Two frames, and LOP entered by invalid pointers, are not tested. Payload continuity across a justification is judged
   from B3, and the B1, B2 and B3 counts during a dropout are not checked.
 * When ``tx_rst_n`` is released while ``hresetn`` is held or hclk is stopped, the transmitter takes the next transfer
   as soon as it arrives, which can be in mid-frame. Found by reading the RTL, and not simulated.
 * ``pcs_tx_ready`` falls one pcs_clk cycle after a TX FIFO flush begins, and a transfer taken in that cycle is dropped.
   The interface states it.
-* As for 1.2, the testbench runs exceed 40 s (85 s in run 26), the SRAMs are black boxes in DRC and LVS, the IR drop
+* As for 1.2, the testbench runs exceed 40 s (97 s in run 27), the SRAMs are black boxes in DRC and LVS, the IR drop
   holds only for feed points at a 100 um pitch on the TopMetal1 straps, capture is timed but not simulated, no test
   patterns are produced, and the macros have no test access.

@@ -265,6 +265,16 @@ figures, worst over modes and corners, with its own extraction. A run that did n
      - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
      - 1.5: 74,495 instances, 2,958 of them spares
      - 1.5: 53.0% at the floorplan, 57.6% routed
+   * - 27
+     - Release 1.5 laid out again with the ``steady_count`` mend and the new ``test=receiver_defects`` parts,
+       ``make r15-checks``, the whole sign-off run with ``--record``, density run, fill estimate and extra DRC
+     - 1.5: +1.850 ns
+     - 0.0
+     - 1.5: +0.096 ns (func, fast)
+     - 0 router violations
+     - 0; SIGNOFF PASS, every net extracted whole; density open on TM2.c alone
+     - 1.5: 74,069 instances, 2,958 of them spares
+     - 1.5: 53.0% at the floorplan, 58.0% routed
 
 Run 04 set FRAMER_OFFSETS from the first cell count. Runs 01 to 03 placed the 72-offset netlist, run 05 the 36-offset
 one with port buffers. The clock tree and routing records give the stage figures of the back end before run 05.

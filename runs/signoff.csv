@@ -71,19 +71,19 @@ galibier_wis_1_5,bench_rx_line_mbps,9953.28
 galibier_wis_1_5,bench_rx_payload_mbps,9584.64
 galibier_wis_1_5,bench_tx_line_mbps,9953.28
 galibier_wis_1_5,bench_tx_payload_mbps,9584.64
-galibier_wis_1_5,cell_area_um2,1.52264e+06
+galibier_wis_1_5,cell_area_um2,1.5232e+06
 galibier_wis_1_5,core_area_um2,3.98242e+06
 galibier_wis_1_5,die_area_um2,4.05832e+06
 galibier_wis_1_5,excepted_endpoints,1014
 galibier_wis_1_5,exceptions,14
-galibier_wis_1_5,hold_slack_ns,0.044603
+galibier_wis_1_5,hold_slack_ns,0.095991
 galibier_wis_1_5,max_delays_ns,7.233
 galibier_wis_1_5,period_ns,7.233
-galibier_wis_1_5,power_mw,110.437
-galibier_wis_1_5,setup_slack_ns,1.90318
-galibier_wis_1_5,synth_cells,57032
+galibier_wis_1_5,power_mw,110.744
+galibier_wis_1_5,setup_slack_ns,1.84959
+galibier_wis_1_5,synth_cells,57066
 galibier_wis_1_5,timed_endpoints,73681
-galibier_wis_1_5,wire_length_um,4.86084e+06
+galibier_wis_1_5,wire_length_um,4.93641e+06
 galibier_wis_test_pattern,bench_rx_line_mbps,9953.28
 galibier_wis_test_pattern,bench_rx_payload_mbps,9584.64
 galibier_wis_test_pattern,bench_tx_line_mbps,9953.28
