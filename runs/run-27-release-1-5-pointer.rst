@@ -113,6 +113,16 @@ The filled GDS has the SHA-256 ``59ab102038b6d483235a092f17210546d835963eca03995
 The kit's extra DRC rules started on the new filled GDS at 01:25, with
 ``signoff run signoff/galibier_wis_1_5.extra_drc.toml --only drc --out build/signoff/extra_drc_1_5``.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit cba5bb3 with an empty build folder and an empty HOME, from 02:53 to 03:11,
+17 min 50 s, with the extra DRC run beside it. It exited 0, with the 1.5 flow through detailed placement and its
+checks, the proof, the early sign-off run, and the function checks of the 1.5 RTL::
+
+    PASS  mutants      2 of 2 items passed, 1062 s
+    SIGNOFF PARTIAL galibier_wis_1_5 (not signed off): 5 passed; not run: gatesim, size, ...
+
 Not checked
 -----------
 
