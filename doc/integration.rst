@@ -569,7 +569,7 @@ Scan chains                   16 chains, 869 to 870 flops on tx_clk, 885 to 886 
                               and 1,129 on each of the two hclk chains
 Registers                     Unchanged from 1.3
 Metal density                 Every density rule passes but TM2.c, TopMetal2 being yours (run 27)
-Extra DRC rules               Open, not yet run to its end on the 1.5 GDS
+Extra DRC rules               862 rules, no marker on the 1.5 GDS (run 27)
 ============================  ===========================================================================
 
 What is not covered

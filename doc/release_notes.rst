@@ -512,11 +512,12 @@ Build and checks
   gave SIGNOFF PASS with 31 checks passed: setup +1.850 ns (func, slow), hold +0.096 ns (func, fast), IR drop
   0.097% on VDD and 0.082% on VSS, 110.7 mW, and every one of the 72,304 loaded nets extracted whole at all three
   corners (run 27).
+* The kit's extra DRC rules found no marker in 862 rules on the filled 1.5 GDS (run 27).
 
 Open or not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* No ``make release`` has run with 1.5, and the kit's extra DRC rules on the 1.5 GDS are open.
+* No ``make release`` has run with 1.5.
 * Every ``hresetn`` of the testbench lasts about 2.6 hclk cycles. Shorter pulses and a release late in the bus's
   8.8 ns are not simulated, so the 39.2 ns hold of the configuration copy rests on the plan's derivation. The
   resets of that check meet the handshake with its request pending, taken or ending, and never idle just before a

@@ -110,8 +110,14 @@ The filled GDS has the SHA-256 ``59ab102038b6d483235a092f17210546d835963eca03995
     fill estimate: func   slow   setup      +1.827     +1.446   -0.381
     fill estimate: shift  fast   hold       +0.066     +0.087   +0.021
 
-The kit's extra DRC rules started on the new filled GDS at 01:25, with
-``signoff run signoff/galibier_wis_1_5.extra_drc.toml --only drc --out build/signoff/extra_drc_1_5``.
+The kit's extra DRC rules ran on the new filled GDS from 01:25 to 03:34, 128.9 min with a peak of 14.92 GiB, beside
+every other run of this record, with
+``signoff run signoff/galibier_wis_1_5.extra_drc.toml --only drc --out build/signoff/extra_drc_1_5``. They found no
+marker in 862 rules. The verdict line reads SIGNOFF PARTIAL because ``--only drc`` leaves every other check out::
+
+    PASS  drc          3 of 3 items passed, 7728 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
 CI
 --
